@@ -1,0 +1,19 @@
+// ============================================================================
+// sgx_icg.sv : integrated clock gate wrapper
+// ============================================================================
+
+module sgx_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
