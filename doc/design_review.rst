@@ -1,0 +1,297 @@
+==========================
+Salvia-SGX Design Review
+==========================
+
+1 Review of the architecture
+============================
+
+Before design work the architecture was given, with the requirements alone,
+to reviewers who had no part in it. They worked concrete cases through it and
+reported the faults that they could show. The findings and the fixes made in
+the specification are given in the following table. Each serious finding is
+tied to a testbench run or a flow run. None of these runs has been made yet,
+and their run records will give the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Both credit loops were 4 cycles with 4 entries. The spare register that
+       the architecture allowed in the spine or network makes a loop 5 cycles
+       long, so 4 transfers in 5 cycles, 80% busy against the virus's 95%.
+     - serious
+     - 5 credits and 5 entries in the beat FIFO and the port FIFOs. Every
+       register added inside a loop adds one of each.
+     - ``workload``, lane and port busy at least 95%
+   * - 2
+     - The 2-wide top nodes buffered single results, so at a depth of 2 they
+       drained and refilled in turn and the root gave one result per cycle,
+       not two.
+     - serious
+     - Top buffers hold ``MERGE_DEPTH`` pairs, and ready means room for a
+       pair. A depth of 1 is rejected.
+     - ``workload``, ``gather_per_cycle`` at least 1.9
+   * - 3
+     - Equal coordinates from the 16 PEs of one tile leave the root as runs of
+       one tile, at most 1.6 results per cycle at a depth of 4.
+     - serious
+     - On equal coordinates a top node takes slot 0 from its lower input and
+       slot 1 from its upper one. The gather order among equal coordinates is
+       free.
+     - ``equal_coords``, every PE returns every coordinate, rate and order
+       checked
+   * - 4
+     - A PE that waits on ``pe_ret_ready`` before taking more nonzeros
+       deadlocks with its tile's merge tree and the row-wide stall.
+     - serious
+     - Rule on ``pe_dst_ready``, narrowed by the second review (case 4).
+     - ``pass_hold``, ``gather_backpressure``
+   * - 5
+     - A core reset alone during a register access raised ``reg_ack`` about
+       4 ns after the core had entered reset, and a short reset repeated the
+       access.
+     - serious
+     - The core side of the handshake is reset by ``reg_rst_n`` synchronized
+       into ``clk``. No access or acknowledge starts during a core reset, and
+       a request raised during it is served once after it.
+     - ``reset_handshake``, a core reset at each phase of the handshake.
+       ``core_reset`` and ``reg_reset``, an access in the first cycle after
+       each reset
+   * - 6
+     - The activation bus has no ready, so a reset of its stages drops the
+       beats sent during a core reset.
+     - serious
+     - The activation stages have no reset and pass through a core reset
+       unchanged.
+     - ``core_reset``, every activation beat checked across a core reset in
+       mid-traffic
+   * - 7
+     - 16'hFFFF was both a legal coordinate and the end-of-pass marker, so
+       passes could fall out of step for ever.
+     - serious
+     - 16'hFFFF is reserved on the stream and the returns. Exactly one marker
+       per PE per pass. PEs are reset with ``rst_n``.
+     - ``edges``, stream lanes at 16'hFFFF. ``core_reset``, a core reset in
+       mid-pass
+   * - 8
+     - The spine was sized from its centre cut of about 770 wires, but about
+       1,265 wires crossed 40.5 um of M4 and M6 between a quarter point and
+       the centre.
+     - serious
+     - Both broadcast registers at the centre. The spine is sized from its
+       busiest cut of about 865 wires, 45.9 um.
+     - Top global route, overflow and congestion map
+   * - 9
+     - With the advance derived from the grants the grant loop was about 22
+       gate levels and four tile-wide wires, 1.07 ns in LVT against 909 ps.
+     - serious
+     - The advance is computed beside the grant. The grant logic sits at the
+       tile centre and may use SLVT.
+     - Tile placement at SS
+   * - 10
+     - The outline assumed 0.08 um\ :sup:`2` per logic cell, below the
+       smallest NAND2 of the kit (0.087 um\ :sup:`2`).
+     - minor
+     - Estimate at 0.11 um\ :sup:`2`, about 117 x 78 um, set by the trial
+       synthesis.
+     - Trial synthesis
+   * - 11
+     - Activation stages at a third and two thirds of the width left end
+       spans of 331 um for 394 ps.
+     - minor
+     - Stages about 200 um in from each edge, end spans on M6.
+     - Top placement at SS
+   * - 12
+     - The die is about 129 um tall, so at the worst y alignment only two bump
+       rows land on it and a bump carries over 30 mA, not 26. The tiles sample
+       only a few x offsets.
+     - minor
+     - At least 30% coverage per rail on M8 and M9. IR runs with the bump map
+       moved by 12.5, 25 and 37.5 um in y and 12.5 um in x.
+     - IR alignment runs of the top
+   * - 13
+     - The network routes the granted set without conflict in one order of
+       exchange distances only.
+     - minor
+     - Distances 1, 2, 4 and 8, then 8, 4, 2 and 1.
+     - ``random``, random grant patterns checked against the model
+   * - 14
+     - The slicing rule for PE vectors fitted only the 1-bit vectors.
+     - minor
+     - Slices given per field.
+     - Every testbench run, wired from the Salvia-SGX Interfaces document
+   * - 15
+     - Sorted random coordinates over 16 equal ranges collide, about 3 lanes
+       per port, so such a virus reaches only about 32% busy.
+     - minor
+     - In the virus lane i of every tile carries a coordinate in the range of
+       PE i.
+     - ``workload``
+   * - 16
+     - The PE-edge allowance of 25 ps was short of the port buffer's 30 to
+       50 ps.
+     - minor
+     - Tile PE budgets tightened by about 50 ps.
+     - Flat timing check across the hierarchy
+
+The reviewers also checked the following and found them to hold. The
+destination count never decreases with the coordinate for any table,
+including unsorted and all-zero ones. A sorted beat is granted to strictly
+increasing ports. An enumeration routed every granted set through each half of
+the network in the stated order without conflict. The tile merge tree at a
+depth of 2 sustains one result per cycle. Back-pressure from the PEs and the
+gather output fills the buffers without overflow. The scan chains cross
+neither a tile nor a clock. The pin counts of every edge fit the M3, M4 and M5
+tracks. The IR split of 0.8% and 1.6% equals 3% at 1.25 times the virus power.
+
+2 Second review
+===============
+
+A second review worked five further cases through the architecture. All five
+were accepted and fixed in the specification, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A PE had no way to know that a pass had ended. No ``pe_dst`` signal
+       marked it, a lane at 16'hFFFF was retired inside the tile, and a signal
+       outside the stream would race nonzeros still in a beat FIFO. The
+       marker protocol hung or lost nonzeros.
+     - serious
+     - End-of-pass token to all 16 ports of every tile behind every earlier
+       nonzero.
+     - ``edges``, ``workload``, ``pass_hold``
+   * - 2
+     - Loading a table while the stream was idle could misroute accepted
+       nonzeros. A stalled PE leaves beats queued before route setup, software
+       changes a boundary, and a queued nonzero is routed by the new table.
+     - serious
+     - Status bit ``stream_busy``. Software reads it clear before writing a
+       table.
+     - ``registers``
+   * - 3
+     - The gather output could carry one end-of-pass marker per pass or eight.
+     - minor
+     - A top node combines two marker heads into one, so the gather output
+       carries exactly one marker per pass.
+     - ``workload``, ``equal_coords``, ``gather_backpressure``
+   * - 4
+     - No PE with finite storage could obey the rule on ``pe_dst_ready``.
+       With ``gather_ready`` held low a PE finishes two passes and a third
+       arrives.
+     - serious
+     - The rule covers only the pass being received. A PE that has taken a
+       token may hold off the first nonzero of the next pass until its
+       earlier results are returned.
+     - ``pass_hold``, ``gather_backpressure``
+   * - 5
+     - A register access in progress when a core reset began could be
+       acknowledged without taking effect, because the reset cleared the
+       table after the write.
+     - serious
+     - An access not yet acknowledged when the core reset begins is performed
+       again in full after the reset, then acknowledged.
+     - ``reset_handshake``, ``registers``
+
+3 Review of later changes
+=========================
+
+Three later changes alter the architecture. Each was worked through with
+concrete cases, as follows.
+
+3.1 Route setup in two stages
+-----------------------------
+
+Route setup was split into a compare register and a route register because its
+comparisons, population count, same-destination matrix and order check do not
+fit one cycle. The latency without contention becomes 7 cycles against the
+limit of 10, with 3 cycles to spare.
+
+The broadcast credit loop is unchanged. The beat FIFO pops when its head moves
+into the compare register, at edge 3, so the credit spent at edge 1 returns at
+edge 4 and is spent again at edge 5, a loop of 4 cycles as before. When the
+route register holds a beat, the compare register holds the next one and the
+FIFO head holds the one after it, so no beat is lost and the FIFO never holds
+more than its 5 credits. The port credit loop begins at the grant, after route
+setup, and is also unchanged. ``stream_busy`` stays correct, because a full
+credit counter means that every beat has passed its compare register and so
+has its routing. The cost is about 670 flops per tile. No fault was found.
+
+3.2 End-of-pass token
+---------------------
+
+A tile sends the token to all 16 ports at once, so it needs a credit on every
+port. The following case tests whether this can deadlock.
+
+*Case.* ``gather_ready`` is held low for a time. In tile 2, PE 5 has taken
+the token of pass n and, as the rule allows, holds ``pe_dst_ready`` low until
+its results of pass n have been returned. Pass n+1 is short, and its
+end-of-pass beat reaches the route register of tile 2. Its token needs a
+credit on port 5, which does not come, so tile 2 holds the beat. Its beat FIFO
+fills, the top's credit counter for tile 2 reaches 0 and ``stream_ready``
+falls. Tile 6 is still delivering pass n.
+
+In this case pass n is the oldest pass that has not yet fully left the gather
+output. Under the rule a PE holds ``pe_dst_ready`` low only after
+taking a token, and only until it has returned its results of the passes up to
+that token. Every pass older than n has left the gather output, so a PE that
+has not taken the token of pass n has already returned everything it could
+wait for, and it keeps ``pe_dst_ready`` free of ``pe_ret_ready``. The case
+then proceeds in these steps:
+
+1. Tile 6 holds the end-of-pass beat of pass n, because the top sends every
+   beat to all tiles at once and tile 2 has already passed it.
+2. No PE of tile 6 has taken the token of pass n, because tile 6 has not sent
+   it. None of them holds ``pe_dst_ready`` low, so every port of tile 6
+   returns its credits. Tile 6 grants the rest of pass n and sends its token.
+3. Every PE has now taken the token of pass n and returns its results and
+   marker of pass n. The merge trees need only the results and markers of
+   pass n to emit pass n. Once ``gather_ready`` rises they drain it, and the
+   leaf buffer of PE 5 in tile 2 empties, so its ``pe_ret_ready`` rises.
+4. PE 5 of tile 2 has returned pass n. It raises ``pe_dst_ready`` and takes
+   the nonzeros of pass n+1, the token of pass n+1 is sent, and the stream
+   resumes.
+
+No step waits on a later one, so the case does not deadlock. The wait that
+the rule forbids would close the loop. If a PE of tile 6 that had not taken
+the token of pass n held ``pe_dst_ready`` low until its ``pe_ret_ready`` rose,
+the token of tile 6 would wait for that PE, the merge trees would wait for the
+markers of tile 6, and the PE's returns would wait for the merge trees.
+
+The token costs one cycle per pass. The virus therefore uses passes of at
+least 40 beats, which keeps the loss to about 2.4%. After a core reset the
+tables are 0, so no nonzero is delivered, but the token of an end-of-pass beat
+still is. The Salvia-SGX Interfaces document states this in its Section 8.
+
+3.3 Order flag on destinations
+------------------------------
+
+The order flag is set when the destinations of a beat's valid hitting lanes
+are not nondecreasing in lane index, and no longer when their coordinates are
+out of order. The network needs only that the lanes granted in one cycle go to
+strictly increasing ports. Lanes with equal destinations are already kept
+apart by the same-destination matrix, so only a destination that decreases
+with lane index breaks the routing, and the flag serializes exactly those
+beats. It compares 4-bit destinations instead of 16-bit coordinates. A beat in
+coordinate order never sets it, for any table contents, because the
+destination never decreases with the coordinate.
+
+A beat out of coordinate order whose destinations stay in order in a tile is
+now delivered at full rate there and is not counted, so ``serialized_beats``
+counts the beats that a tile had to serialize, not every beat out of
+coordinate order. The Salvia-SGX Interfaces document defines the register
+this way in its Section 7.2. In both cases a PE receives the nonzeros of a
+beat in lane order. No fault was found.

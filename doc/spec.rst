@@ -1,0 +1,842 @@
+=========================
+Salvia-SGX Specification
+=========================
+
+1 Function
+==========
+
+Salvia-SGX is the scatter-gather multicast crossbar of one compute cluster of a
+sparse inference accelerator. It distributes a stream of compressed nonzeros
+from the stream buffer to the cluster's 128 processing elements (PEs), which
+form eight groups of sixteen, and it merges the results of the PEs into one
+sorted output stream. The block is built in ASAP7 for a core clock of
+1.067 GHz.
+
+The stream carries 16 lanes per cycle. Each lane holds one nonzero, an FP8
+value and a 16-bit coordinate, and the lanes of a beat are in coordinate order.
+The top registers each beat and broadcasts it to eight tiles, one per PE group.
+Each tile compares the coordinate of every lane with a table of 17 boundaries
+that gives the coordinate range of each of its PEs. The ranges are contiguous
+and disjoint, so a nonzero reaches at most one PE in each tile and at most
+eight PEs in the cluster. A fixed-priority grant serves each PE port once per
+cycle, and a lane that loses holds and retries. A 16-port network delivers the
+granted nonzeros to the PEs over valid/ready links.
+
+Each PE returns results, a BF16 partial sum with a 16-bit coordinate, in
+coordinate order. A merge tree in each tile sorts the 16 PE streams into one
+stream of one result per cycle, and a merge tree in the top sorts the eight
+tile streams into the gather output of two results per cycle. Passes are kept
+apart in both directions. An end-of-pass token reaches every PE behind the last
+nonzero of a pass, and every PE answers with one end-of-pass marker after its
+results.
+
+The block also carries the 256-bit activation bus of the vector unit from west
+to east through two register stages. The boundary tables are loaded through a
+register port on a clock of its own.
+
+2 Levels and units
+==================
+
+The design has two levels. The tile (``sgx_tile``) is one hardened partition
+of about 28,000 cells, placed eight times in a row. The top (``sgx_top``)
+holds the row of tiles over a spine of its own logic of about 16,000 cells.
+Each level is signed off on its own. The units are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - Unit
+     - Level
+     - Function
+   * - ``sgx_stream_in``
+     - top
+     - Stream input register with a skid entry, registered ``stream_ready``
+   * - ``sgx_bcast``
+     - top
+     - West and east broadcast registers, one credit counter per tile
+   * - ``sgx_beat_fifo``
+     - tile
+     - Five beats of 16 lanes, read from a head register, credit return on
+       ``bcast_retire``
+   * - ``sgx_route``
+     - tile
+     - Route setup in two stages, the compare register and the route register
+   * - ``sgx_grant``
+     - tile
+     - Per-port fixed-priority grant, lane hold and end-of-pass token
+   * - ``sgx_benes``
+     - tile
+     - 16-port network of 7 stages of 2x2 switches
+   * - ``sgx_port_out``
+     - tile
+     - One FIFO of 5 entries per PE port, with credit return
+   * - ``sgx_merge_node``
+     - both
+     - Two-input merge node, 1 wide in the tile and 2 wide in the top
+   * - ``sgx_merge_tree``
+     - both
+     - 15 nodes over 16 PE returns in the tile, 7 nodes over 8 tile streams
+       in the top
+   * - ``sgx_act_pipe``
+     - top
+     - The two activation bus stages
+   * - ``sgx_regport``
+     - top
+     - Register front end, request and acknowledge crossing, table bus
+   * - ``sgx_sync``, ``sgx_icg``, ``sgx_rst_sync``
+     - both
+     - Synchronizer, clock gate and reset synchronizer wrappers
+
+The size parameter is ``MERGE_DEPTH``, the depth of every merge node input
+buffer (Section 10). The top instantiates the tile without a parameter
+override.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks, which are asynchronous to each other. They are given
+in the following table. The tile has only ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 14 42
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+     - Domain
+   * - core
+     - ``clk``
+     - 0.937 ns (1.067 GHz)
+     - 10 ns
+     - Every register except the register front end
+   * - register
+     - ``reg_clk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - Register front end of the top
+
+The core frequency is the memory rate of 8,533 MT/s divided by eight. The
+modes are functional (``func``) and scan shift (``shift``). In shift mode
+``scan_en`` is high and both clocks run at 100 MHz. Setup uncertainty is
+28 ps and hold uncertainty 8 ps in every mode. Setup is closed at SS (0.63 V,
+100 C) with 5% OCV, and hold is closed at SS and at FF.
+
+3.2 Core reset
+--------------
+
+``rst_n`` is an asynchronous, active-low input of the top. A two-flop reset
+synchronizer (``sgx_rst_sync``) samples it in ``clk``, and from there it acts
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+synchronized reset passes through three more registers before it reaches the
+core logic: one at the spine centre, one beside each tile, and one at the
+south edge of each tile. The top's own core logic takes its reset from a
+register at the same depth, so every core register of the top and the tiles
+enters and leaves reset on the same edge. The handshake outputs of the ports
+take the reset one edge earlier, so that no transfer takes place on an edge at
+which the logic behind the port is being reset. The Salvia-SGX Interfaces
+document gives the edges in its Section 8.
+
+A core reset alone does the following:
+
+* It clears every valid bit, pointer, counter and state register of the core,
+  so every nonzero, token and result held in the block is discarded.
+* It refills the broadcast credit counters of the top and the port credit
+  counters of the tiles to 5.
+* It clears the boundary tables to 0, so no nonzero is delivered until the
+  tables are loaded, and it clears the tile counters.
+
+Data registers are not reset. The two activation stages carry no reset, so the
+activation bus passes through a core reset unchanged and drops no beat. The
+PEs must be reset with the same ``rst_n``, because a core reset discards the
+tokens in the port FIFOs and the markers in the merge trees. The pass in
+progress is lost, and the stream source starts a new pass after the reset.
+
+In the first cycle after a core reset the block is empty, with full credits
+and zero tables. A beat accepted then is retired in every tile without
+delivery, because no coordinate satisfies b0 <= c < b16 when both are 0. An
+end-of-pass beat still delivers its token to every PE (Section 9).
+
+3.3 Register reset
+------------------
+
+``reg_rst_n`` is the asynchronous, active-low reset of the register front end.
+One reset synchronizer in ``reg_clk`` resets the front end, and a second in
+``clk`` resets the core side of the register handshake. A register reset alone
+returns the front end to idle with ``reg_ack`` low. It leaves the tables, the
+counters and the traffic unchanged. A request that is high when the register
+reset ends is served once after it. The core reset does not reset the core side
+of the handshake (Section 11).
+
+4 Pipeline and latency
+======================
+
+A nonzero accepted at the stream input on edge 0 moves through the registers in
+the following table when it meets no contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 68 24
+
+   * - Edge
+     - Register
+     - Unit
+   * - 0
+     - Stream input
+     - ``sgx_stream_in``
+   * - 1
+     - West or east broadcast
+     - ``sgx_bcast``
+   * - 2
+     - Beat FIFO head, written directly when the FIFO is empty
+     - ``sgx_beat_fifo``
+   * - 3
+     - Compare register, with the 17 flags c >= b\ :sub:`k` and the data
+       of each lane
+     - ``sgx_route``
+   * - 4
+     - Route register, with destination and hit of each lane,
+       same-destination matrix, order flag and end-of-pass flag (the grant's
+       hold register)
+     - ``sgx_route``
+   * - 5
+     - Network input register
+     - ``sgx_grant``
+   * - 6
+     - Network middle register, after switch stage 4
+     - ``sgx_benes``
+   * - 7
+     - Port FIFO, drives ``pe_dst_*``
+     - ``sgx_port_out``
+
+The nonzero is at its PE port 7 cycles after it enters, against the limit of
+10. The 3 spare cycles are kept for a spine or network register that placement
+may call for. Section 8 gives the cost of such a register in credits.
+
+Route setup takes two stages. In one stage the path would run through the
+comparison of the 16 coordinates with the 17 boundaries (272 comparators of
+16 bits, with a fanout of 17 on each coordinate and 16 on each boundary), the
+15-bit population count that gives the destination, the same-destination
+matrix of 120 lane pairs and the order check. That is an estimated 25 gate
+levels. A cycle of 937 ps at SS, less 28 ps of uncertainty and about 80 ps of
+flop delay and setup, holds about 17 levels at about 49 ps each. The compare
+register therefore splits the path after the comparisons. The second stage
+costs one cycle of latency and about 670 flops in each tile. It costs no
+throughput, because the beat FIFO pops when its head moves into the compare
+register, so the broadcast credit loop does not contain the second stage.
+
+5 Route setup
+=============
+
+Each tile holds a table of 17 boundaries, b0 to b16. A lane with coordinate c
+hits when b0 <= c < b16, and its destination is the number of boundaries b1 to
+b15 that are at most c. For a sorted table this is the PE p whose range
+b\ :sub:`p` <= c < b\ :sub:`p+1` holds c. For any table contents the
+destination never decreases as c increases, because each flag c >= b\ :sub:`k`
+is monotonic in c. A lane that does not hit is retired in that tile without
+delivery.
+
+The first stage registers the 17 flags of each lane with its value, coordinate
+and valid bit. The second stage registers the destination and hit of each
+lane and the following flags of the beat:
+
+* The same-destination bit s[i][j] (i < j) is set when lanes i and j are both
+  valid and hitting and have equal destinations.
+* The order flag is set when the destinations of the valid hitting lanes are
+  not nondecreasing in lane index. A beat in coordinate order never sets it,
+  for any table contents.
+* The end-of-pass flag is set when any valid lane carries 16'hFFFF
+  (Section 9). Such a lane never hits, because c < b16 cannot hold.
+
+A table write takes effect for the beats that enter the compare register after
+the write. A beat in the compare register or later keeps the routing it was
+given.
+
+6 Grant loop
+============
+
+The route register is the grant's hold register. Every valid hitting lane of a
+beat starts pending. In each cycle every port p that holds a credit is granted
+to the lowest pending lane whose destination is p, and the granted lanes clear
+their pending bits. The loop from the pending bits through the 16 port grants
+and back into the pending bits closes in one cycle, with a fanout of 16 in both
+directions, in about 15 gate levels.
+
+The advance to the next beat is computed beside the grant, not from it. The
+beat advances when no pending lane is blocked. Lane j is blocked when it is
+pending and its port has no credit, or a lower pending lane i has s[i][j] set,
+or the beat is serialized and a lower lane is pending. An end-of-pass beat
+advances only with its token (Section 9). Deriving the advance from the grants
+would put about 22 gate levels and four tile-wide wires into the loop, about
+1.07 ns in LVT against 909 ps. The grant logic is placed at the centre of the
+tile, and its few hundred cells may use SLVT.
+
+A beat is held until all of its lanes are granted or retired. In a beat whose
+order flag is clear, the lanes granted in one cycle go to strictly increasing
+ports, because each port takes one lane and the destinations do not decrease
+with lane index. A beat whose order flag is set is serialized. It is granted
+one lane per cycle, lowest pending lane first, and counted in the tile's
+``serialized_beats`` register.
+In both cases a PE receives the nonzeros of a beat in lane order and the beats
+in stream order.
+
+The rank of each granted lane, the number of granted lanes below it, is formed
+from the grants and registered with the lane in the network input register.
+
+7 Network
+=========
+
+The network (``sgx_benes``) has 16 ports and 7 stages of 2x2 switches, with a
+register after stage 4. Each granted lane carries its rank r and its
+destination d, and every switch sets itself from these tags. A switch passes a
+lane straight when the lane's position already has the bit that the stage sets,
+and exchanges it otherwise. The stages are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Stage
+     - Lanes exchanged
+     - Position bit set
+     - Taken from
+   * - 1
+     - 1 apart
+     - 0
+     - rank bit 0
+   * - 2
+     - 2 apart
+     - 1
+     - rank bit 1
+   * - 3
+     - 4 apart
+     - 2
+     - rank bit 2
+   * - 4
+     - 8 apart
+     - 3
+     - destination bit 3
+   * - 5
+     - 4 apart
+     - 2
+     - destination bit 2
+   * - 6
+     - 2 apart
+     - 1
+     - destination bit 1
+   * - 7
+     - 1 apart
+     - 0
+     - destination bit 0
+
+Stages 1 to 3 concentrate the granted lanes by rank. Stage 4 completes the
+concentration and begins the spreading, and stages 5 to 7 spread the lanes to
+their destinations. Two lanes never need the same output of a switch, because
+the granted set goes to strictly increasing ports. In stage 4 two lanes meet
+only when their ranks differ by 8, and their destinations then differ by at
+least 8, so bit 3 differs. With the exchange distances in the reverse order
+two granted lanes can meet at one switch.
+
+8 Port FIFOs and credit loops
+=============================
+
+Each PE port has a FIFO (``sgx_port_out``) whose head register drives
+``pe_dst_valid``, ``pe_dst_value`` and ``pe_dst_coord``. An entry holds an
+8-bit value and a 16-bit coordinate. A port is granted only while it holds a
+credit, and the credit returns when the PE takes the head.
+
+The two credit loops are given in the following table, with the edge of each
+step when nothing stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Step
+     - Broadcast loop
+     - Port loop
+   * - Credit spent
+     - 1, beat into the broadcast register
+     - 5, lane into the network input register
+   * - In flight
+     - 2, beat FIFO head
+     - 6, network middle register
+   * - In flight
+     - 3, head into the compare register, ``bcast_retire`` set
+     - 7, port FIFO
+   * - Credit returned
+     - 4, top credit counter incremented
+     - 8, PE takes the head, credit counter incremented
+   * - Credit spent again
+     - 5
+     - 9
+
+Each loop is 4 cycles long, so 4 credits sustain one transfer per cycle. The
+design holds one credit more than the loop length, 5 credits per loop, and as
+many entries as credits: 5 beats in the beat FIFO including its head, and 5
+entries in each port FIFO. A FIFO never overflows, because the entries in it
+and in flight towards it never exceed its credits. Without the spare credit, a
+register added inside a loop at placement would make it 5 cycles long and
+limit it to 4 transfers in 5 cycles, or 80%. Every register added inside a loop
+adds one credit and one entry, so the spare credit is kept.
+
+The top sends a beat to all eight tiles at once when every tile's credit
+counter is above zero, so the slowest tile sets the pace of the row. A PE that
+holds ``pe_dst_ready`` low fills its port FIFO, holds the beats of its tile and
+in the end stalls the stream for every tile.
+
+9 End-of-pass token
+===================
+
+A pass is the part of the stream up to and including its end-of-pass beat, a
+beat in which any valid lane carries coordinate 16'hFFFF. Lanes at 16'hFFFF
+hit no PE. The hitting lanes of the beat belong to the ending pass, whatever
+their lane position.
+
+In every tile, once all hitting lanes of an end-of-pass beat have been
+granted, the tile sends one end-of-pass token to all 16 ports in one cycle in
+which every port holds a credit. The token takes one credit of every port and
+travels as a one-bit flag beside the network pipeline. Two edges after it
+enters the network input register it is written into all 16 port FIFOs as an
+entry with coordinate 16'hFFFF and value 8'h00, so it follows every earlier
+nonzero of its port and precedes every later one. The beat advances in the
+cycle in which the token is sent, and the tile counts it in its ``pass_ends``
+register. A token is never sent in the same cycle as a lane
+of its beat, so an end-of-pass beat with hitting lanes spends at least two
+cycles in the grant.
+
+The token lets every PE see the end of a pass in order with its nonzeros. No
+signal outside the nonzero path could do this, because it would race nonzeros
+still queued in a beat FIFO, and a lane at 16'hFFFF is retired inside the tile.
+Every PE returns its results of the pass in coordinate order and then one
+marker, which it sends only after it has taken the token of the pass.
+
+Because the token needs a credit on every port, a PE that holds
+``pe_dst_ready`` low delays the token of its whole tile. The rule on
+``pe_dst_ready`` keeps this from closing a loop with the merge trees. A PE that
+has not yet taken the token of the pass it is receiving never holds
+``pe_dst_ready`` low waiting for ``pe_ret_ready``. The Salvia-SGX Interfaces
+document states the rule in its Section 4, and the Salvia-SGX Design Review
+works a case through it in its Section 3.
+
+10 Merge trees
+==============
+
+Both trees are built from ``sgx_merge_node``. Each node input has a buffer of
+``MERGE_DEPTH`` entries. Its ready is registered from the buffer occupancy and
+means room for one transfer, and the node outputs are registers.
+
+The tile tree has 15 one-wide nodes over the 16 PE returns. PE p is on leaf p,
+and the first level pairs leaves 0 and 1, 2 and 3, and so on. A node emits the
+smaller head of its two inputs, and the head of the lower input when the
+coordinates are equal, so the tile's result stream is sorted by coordinate and
+then by PE index. A marker head waits until the other input also shows a
+marker, and two marker heads leave as one marker. The tile stream thus carries
+exactly one marker per pass, after the results of the pass, at up to one
+result per cycle.
+
+The top tree has 7 two-wide nodes over the 8 tile streams, with tile k on leaf
+k. Each input buffer holds ``MERGE_DEPTH`` pairs, and ready means room for a
+pair. A node emits up to two results per cycle in coordinate order. On equal
+coordinates slot 0 comes from the lower input and slot 1 from the upper one,
+so a run of equal coordinates from one tile does not limit the rate. Two marker
+heads leave as one marker, and a marker is always the last valid slot of its
+pair, so a pair never spans two passes. The root drives ``gather_*`` at up to
+two results per cycle, with exactly one marker per pass.
+
+``MERGE_DEPTH`` is 2 to 4. With a registered ready, a depth of 1 halves the
+rate of a node, because the input sees free room one cycle late, so 1 is
+rejected at elaboration. A depth of 2 sustains the full rate and is chosen
+pending the cell count of the trial synthesis. The depth moves the size more
+than any other parameter. Each step of depth adds 960 flops to each tile
+(15 nodes x 2 inputs x 32 bits) and 896 flops to the top (7 x 2 x 64 bits).
+At 0.36 um\ :sup:`2` a flop, that is about 350 um\ :sup:`2` of cells in each
+tile, or about 670 um\ :sup:`2` of core at 52% utilization, 7% of the tile.
+
+A PE that never sends its marker stops both merge trees, because every node
+waits for a head on each input.
+
+11 Register port and table bus
+==============================
+
+The register port is a four-phase request and acknowledge interface on
+``reg_clk``. The front end (``sgx_regport``) captures the request and passes
+its level through a synchronizer into ``clk``. The core side performs the
+access on the table bus of the addressed tile, or reads a top register, and
+returns an acknowledge level through a second synchronizer into ``reg_clk``.
+Address and data cross as held data qualified by the two levels, because the
+host holds them while ``reg_req`` is high. The Salvia-SGX Interfaces document
+gives the handshake, the address map and the registers in its Section 7.
+
+Each tile has its own table bus (``tbl_we``, ``tbl_addr``, ``tbl_wdata`` and
+``tbl_rdata``). The tile registers the bus at its south edge in every cycle and
+performs a write one edge later. ``tbl_rdata`` is a register that holds the
+tile register addressed by the registered ``tbl_addr``. The core side waits a
+fixed number of cycles for the read data and raises its acknowledge only after
+the access has taken place in the tile.
+
+A table write takes effect for the beats that enter the compare register after
+it. A beat accepted earlier can still wait in a beat FIFO after the stream has
+gone idle, behind a stalled PE. The top status register therefore holds a
+stream-busy bit, set while the stream input or skid register holds a beat or
+any tile's broadcast credit counter is below 5. When it is clear, every
+accepted nonzero has passed its compare register. Software that needs defined
+routing reads the bit clear before it writes a table.
+
+The core side of the handshake is reset by ``reg_rst_n`` synchronized into
+``clk``, not by the core reset, and it keeps its state through a core reset. It
+starts no access while the core reset is active. An access that has started
+but is not yet acknowledged when the core reset begins is performed again in
+full after the reset, and only then acknowledged, so a write is never cleared
+by a reset that began before its acknowledge.
+
+12 Timing budgets
+=================
+
+The port budgets of the top are set by this specification, and those of the
+tile follow from them. Each interface's delay
+applies to its ports in both directions, and the minimum delay is 0. Every
+input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives 4 fF. The
+budgets are given in the following table, with the time left inside the top,
+which is the period less the delay and the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 18 14 30
+
+   * - Ports
+     - Mode
+     - Input and output delay
+     - Clock
+     - Left inside the top
+   * - ``stream_*``, ``gather_*``
+     - func
+     - 375 ps
+     - ``clk``
+     - 534 ps
+   * - ``pe_dst_*``
+     - func
+     - 420 ps
+     - ``clk``
+     - 489 ps
+   * - ``pe_ret_*``
+     - func
+     - 470 ps
+     - ``clk``
+     - 439 ps
+   * - ``act_*``
+     - func
+     - 515 ps
+     - ``clk``
+     - 394 ps
+   * - ``reg_*``
+     - func
+     - 2.0 ns
+     - ``reg_clk``
+     - 2.97 ns
+   * - every port
+     - shift
+     - 3.0 ns
+     - its own clock
+     - 6.97 ns
+
+Every top port meets a buffer of the top before any tile pin, because a tile
+pin at a top port is not accepted. The budgets of the tile are set from those
+of the top in the tile's constraints. At the PE edge each is tightened by about
+50 ps for the top's port buffer and wire, and at the south edge each is set
+from the spine's wire to the tile. The constraints give the exact figures, and
+a flat timing check across the hierarchy holds the sum to the top's budget.
+
+13 Scan and clock gating
+========================
+
+Scan is full. Each tile has 8 chains of about 1,000 flops on ``scan_in[7:0]``
+and ``scan_out[7:0]``. The top brings every tile chain out at its own ports,
+chain 8k+c being chain c of tile k, and adds 8 chains of its own on ports 64
+to 71. Chain 71 holds the ``reg_clk`` flops alone, and chains 64 to 70 hold
+the ``clk`` flops of the top. No chain crosses a tile boundary or a clock. The
+RTL ties ``scan_out`` low, and the chains are stitched in layout.
+
+Clock gates are instances of ``sgx_icg``, which wraps ``ICGx2_ASAP7_75t_L``.
+They gate the wide register banks that are written only on an enable: beat
+FIFO entries, port FIFO entries, merge buffer entries and the activation
+stages. The test enable of every gate is ``scan_en``, so every gate passes the
+clock in shift mode.
+
+14 Floorplan
+============
+
+14.1 Tile
+---------
+
+The tile is a 3:2 rectangle at 52% utilization, a low figure because the
+crossbar is bound by its wiring. The estimate starts from 7,000 scan flops at
+0.36 um\ :sup:`2` and 21,000 other cells at 0.11 um\ :sup:`2`, about
+4,800 um\ :sup:`2` of cells. At 52% the core is about 9,200 um\ :sup:`2`, which
+at 3:2 is about 117 x 78 um.
+
+.. note::
+
+   The tile outline is set by the run record of the trial synthesis. Until
+   that run, 117 x 78 um is an estimate, and the top dimensions below follow
+   it.
+
+The forward path runs from south to north in bands. The beat FIFO and route
+setup lie along the south edge under the ``bcast_*`` pins, followed by the
+grant band, the network, and the port FIFOs along the north edge under their
+PE pins. Lane i and port i sit at x = (i + 0.5) W/16 for a tile width W, so
+the longest exchange of the network, 8 lanes apart, spans half the width. The
+merge tree runs the other way. Its leaves sit in the north band beside their
+return pins, and its levels step down to the ``res_*`` pins at the south
+centre. ``clk`` enters at the south centre. The tile routes on M1 to M6.
+
+The pins of each edge are counted in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Groups
+     - Signal pins
+   * - north
+     - PE destination (416), PE return (544)
+     - 960
+   * - south
+     - broadcast (401), result (34), table bus (38), clock, reset and scan (19)
+     - 492
+
+The 60 pins of port p (26 destination and 34 return) lie in the sixteenth of
+the north edge above port p, destination pins first, on M3 and M5. At a width
+of 117 um that sixteenth is 7.3 um wide and offers about 200 M3 tracks at
+36 nm and 150 M5 tracks at 48 nm for its 60 pins.
+
+14.2 Top
+--------
+
+The top is about 1,016 x 129 um. From south to north it holds the spine, the
+row of tiles and a port strip. Eight tiles 117 um wide at a pitch of 127 um
+leave plain channels of 10 um, the most that the requirements allow, and 5 um
+at each end, so the width is 8 x 117 + 7 x 10 + 2 x 5 = 1,016 um. Tile k sits
+at x = 5 + 127k um. The height is the spine's 45.9 um, the tile's 78 um and
+the strip's 4.86 um, 128.8 um in all. A wider tile widens the top by eight
+times the increase.
+
+The spine height is set by its busiest cut, between a quarter point and the
+centre, which about 865 horizontal wires cross: 400 of the broadcast, 257 of
+the activation bus, about 170 of the merge tree and about 40 of control. They
+run on M4 and M6, because M2 is too slow for spans of hundreds of microns and
+the top has only M7 over the tiles. The spine is 170 rows of 0.27 um, or
+45.9 um, which gives 956 M4 tracks at 48 nm and 717 M6 tracks at 64 nm. The
+865 wires take about 52% of these 1,673 tracks, and the rest is left to the
+power straps, the spine's own cells and detours. The first global route of the
+top checks this figure.
+
+The stream input register, both broadcast registers and the credit counters
+sit together at the spine centre behind the ``stream_*`` pins, so each
+broadcast half runs once to its four tiles, about 490 um at most. The first
+level of the top merge tree sits under each tile pair, the second at a quarter
+and three quarters of the width, and the root at the centre behind the
+``gather_*`` pins. The activation stages sit about 200 um in from the west and
+east edges, so each end span of about 200 um fits the 394 ps left after the
+port budget, and the end spans run on M6. The middle span between the stages
+is about 616 um long and has a full cycle.
+
+The port strip is 18 rows (4.86 um) along the north edge. It holds the 7,680
+PE port buffers, each under its top pin and over its tile pin. The top routes
+on M1 to M7.
+
+15 Power
+========
+
+The supply is 0.7 V at the typical corner. Supply comes only from the package
+bumps, which lie on a 50 um grid with VDD and VSS alternating as a
+checkerboard, so each rail has one bump per 5,000 um\ :sup:`2`. Each bump is a
+16 um square landing on M9.
+
+The requirements limit the static drop to 3% per rail at 1.25 times the
+power-virus power. The drop is linear in the current, so this is
+3% / 1.25 = 2.4% at the virus power. The drops of the two levels add, and the
+limit is shared as 0.8% for the tile (from its pins to its cells) and 1.6% for
+the top (from the bumps to the tile pins and its own cells) on each rail,
+5.6 mV and 11.2 mV at 0.7 V.
+
+At an estimated 3.6 W/mm\ :sup:`2` at 1.25 times the virus power, a bump
+drains 3.6 W/mm\ :sup:`2` x 5,000 um\ :sup:`2` = 18 mW, or about 26 mA at
+0.7 V. The die is only about 129 um tall, so at the worst alignment in y only
+two bump rows land on it. Each row holds 10 or 11 bumps of each rail across
+1,016 um, so 20 to 22 bumps carry the die's 0.67 A
+(3.6 W/mm\ :sup:`2` x 0.131 mm\ :sup:`2` / 0.7 V), about 31 to 34 mA each.
+M8 and M9 therefore give each rail at least 30% coverage.
+
+The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are
+its supply pins. The top grid has the same rails and straps in the spine and
+the port strip, M7 straps over the whole die that cross every tile M6 strap,
+and M8 and M9 straps under the bumps. Hot spots over the network and where
+clock buffers crowd the flop rows are cleared with straps, vias and spread
+clock buffers, never at the cost of timing.
+
+The sign-off run feeds the top at the bump points of a nominal bump map. The
+bumps of one rail repeat every 100 um along a row, and tile k starts at
+5 + 127k um, so the eight tiles see the map at x offsets of 5, 13, 32, 40, 59,
+67, 86 and 94 um, with gaps of up to 19 um. The project's IR script repeats
+the top's drop check for the map moved by 12.5, 25 and 37.5 um in y, which
+covers the 50 um row pitch in quarter steps, and by 12.5 um in x, which brings
+the largest gap between sampled x offsets down to 8 um. The tile must hold its
+0.8% at the worst of these alignments. The run records of these alignment runs
+give the drops.
+
+16 Power virus
+==============
+
+The power virus is the testbench's ``workload`` run, and its activity is the
+load of the IR-drop sign-off. It is defined as follows:
+
+* Every lane and every PE destination port transfers in at least 95% of the
+  cycles of the steady window.
+* Values and coordinates are random. In every tile, lane i carries a
+  coordinate inside the range of PE i, so no beat collides. Sorted random
+  coordinates over 16 equal ranges would put about 3 lanes on one port and
+  reach only about 32% busy.
+* Passes are at least 40 beats long. Each pass costs one cycle for its token,
+  1 in 41 cycles or 2.4%.
+* ``pe_dst_ready`` and ``gather_ready`` stay high, and the PE returns keep the
+  gather output at two results per cycle.
+* Every bit of the activation bus toggles in every cycle.
+
+The run prints the figures in the following table, and its run record gives
+their values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - ``lane_busy_min_pct``
+     - Transfer share of the worst lane over the steady window
+     - at least 95
+   * - ``port_busy_min_pct``
+     - Transfer share of the worst PE destination port
+     - at least 95
+   * - ``dst_latency_max_cycles``
+     - Longest latency from the stream input to a PE port
+     - at most 10
+   * - ``gather_per_cycle``
+     - Mean gather results per cycle over the steady window
+     - at least 1.9
+
+17 Budgets and risks
+====================
+
+The budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Budget
+   * - Tile cells
+     - About 28,000, against a limit of 56,000
+   * - Top cells of its own
+     - About 16,000, against a limit of 32,000, and about 24,000 placed with
+       the 7,680 port buffers, before repeaters
+   * - Core period at SS
+     - 937 ps with 28 ps uncertainty and 5% OCV
+   * - Latency without contention
+     - 7 cycles, against a limit of 10
+   * - Grant loop
+     - One cycle, about 15 gate levels with a fanout of 16 both ways
+   * - Broadcast span
+     - About 490 um from the centre registers to the farthest tile
+   * - Credit loops
+     - 4 cycles, with 5 credits and 5 entries
+   * - ``MERGE_DEPTH``
+     - 2, within 2 to 4
+   * - SLVT share
+     - At most 25% of the cells of each level
+   * - IR drop at the virus power
+     - Tile 0.8%, top 1.6%, per rail
+   * - Tile outline
+     - About 117 x 78 um, set by the trial synthesis
+
+The estimate of 7,000 flops per tile is below the registers that this
+specification names. A count of them at a ``MERGE_DEPTH`` of 2 is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Registers
+     - Arithmetic
+     - Flops
+   * - Beat FIFO
+     - 5 x 400
+     - 2,000
+   * - Compare register
+     - 16 x 42
+     - 672
+   * - Route register
+     - 16 x 30 + 120 + flags
+     - about 600
+   * - Network input and middle registers
+     - 16 x 33 + 16 x 28
+     - about 980
+   * - Port FIFOs
+     - 16 x 5 x 24
+     - 1,920
+   * - Merge buffers and node outputs
+     - 15 x 2 x 2 x 32 + 15 x 33
+     - about 2,420
+   * - Tables, counters, table bus, credits and control
+     - 272 + 32 + 38 + others
+     - about 600
+   * - Total
+     -
+     - about 9,200
+
+The difference of about 2,200 flops is about 790 um\ :sup:`2` of cells, or
+about 1,500 um\ :sup:`2` of core at 52%, some 16% of the estimated tile. The
+trial synthesis decides the outline.
+
+The risks are listed in the following table with the run that judges each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Risk
+     - Judged by
+   * - Grant loop in one cycle with a fanout of 16 both ways
+     - Tile placement at SS
+   * - Second route stage, with fanouts of 16 and 17 on the comparator inputs
+     - Tile placement at SS
+   * - Exchange wiring of the network, up to half the tile width
+     - Tile placement at SS
+   * - 960 signal pins on the PE edge of each tile
+     - Tile placement at SS
+   * - Merge compare-and-select paths
+     - Tile placement at SS, top placement at SS
+   * - 400-bit broadcast across the row
+     - Top global route, top placement at SS
+   * - Tile flop count above the estimate
+     - Trial synthesis
+   * - IR drop at the worst bump alignment
+     - IR alignment runs of the top
+
+18 RTL status
+=============
+
+The RTL is not frozen. Until it is, every figure in this specification that
+depends on synthesis or layout is an estimate, and the run records of the
+trial synthesis and the first placements give the measured values. The outline
+joins the sign-off limits at RTL freeze.
