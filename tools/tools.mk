@@ -1,0 +1,106 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout and equivalence tools
+# ============================================================================
+# Included by the Makefile, which sets THREADS, BUILD, RTL and the per-level
+# settings. Every recipe runs from the project's root.
+
+SYNTH_TOOL    := gatesyn
+LAYOUT_TOOL   := laypnr
+EQUIV_TOOL    := eqcheck
+PICTURE_TOOL  := openroad
+SIGNOFF_TOOL  := signoff
+
+# Versions go into every stage key, so that a new tool reruns the flow
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
+                         $(EQUIV_TOOL) --version; $(SIGNOFF_TOOL) --version)
+
+ASAP7_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+ss_libs        = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(1)_SS_nldm_2*.lib*)))
+SS_LVT_LIBS   := $(call ss_libs,LVT)
+SS_LIBS       := $(SS_LVT_LIBS) $(call ss_libs,SLVT)
+
+# ----------------------------------------------------------------------------
+# Synthesis: $(call synthesize,LEVEL)
+# ----------------------------------------------------------------------------
+SYNTH_VT      ?= LVT
+SYNTH_EFFORT  ?= medium
+
+synthesize = mkdir -p $(BUILD)/$(1) && \
+  SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES="$($(1).blackboxes)" \
+  SYNTH_EXTRA_LIBS="$($(1).synth_views)" \
+  $(SYNTH_TOOL) tools/synth.tcl $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout: $(call layout,LEVEL,SCRIPT,LOG)
+# ----------------------------------------------------------------------------
+layout = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
+  FLOW_NETLIST=$(BUILD)/$(1)/synth.v \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
+  || { tail -20 $(3); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Timing views: $(call views,LEVEL,CORNER)
+# ----------------------------------------------------------------------------
+views = VIEW_CORNER=$(2) FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/common/views.tcl \
+  > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Picture: $(call picture,DEF,PNG)
+# ----------------------------------------------------------------------------
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+  $(PICTURE_TOOL) -no_splash -exit flow/common/picture.tcl > $(2:.png=_picture.log) 2>&1 \
+  || { tail -20 $(2:.png=_picture.log); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence: $(call equivalence,LEVEL,NETLIST)
+# ----------------------------------------------------------------------------
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the real folder with its inputs one level below. Scan outputs
+# are taken off the reference and off a copy of the netlist, and scan_en is
+# held at 0, so that the stitched chains are compared in functional mode.
+EQUIV_WALL    := 1200
+
+empty         :=
+space         := $(empty) $(empty)
+comma         := ,
+yaml_list      = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+yaml_zeros     = {$(subst |, ,$(subst $(space),$(comma)$(space),$(foreach item,$(1),$(item):|0)))}
+
+equivalence = set -e; \
+  dir=$$(realpath -m $(BUILD))/$(1)/equiv; rm -rf $$dir; mkdir -p $$dir/in; \
+  $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SS_LVT_LIBS),--lib $(lib)) \
+    $(foreach box,$($(1).blackboxes),--blackbox $(box)) \
+    $(foreach port,$($(1).scan_outputs),--remove-port $(port)) --ignore-assertions \
+    --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1 \
+    || { tail -20 $$dir/ref.log; exit 1; }; \
+  sed $(foreach port,$($(1).scan_outputs),-e '/^    $(port),$$/d' \
+    -e 's/^ output \(\[[0-9]*:0\] \)\?$(port);/ wire \1$(port);/') $(2) > $$dir/in/net.v; \
+  cp -r $(BUILD)/$(1)/stages $$dir/in/stages; \
+  { echo "input_paths:"; \
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+    echo "verilog_design1_top: '$(1)'"; \
+    echo "verilog_design2_top: '$(1)'"; \
+    echo "liberty_files: $(call yaml_list,$(SS_LIBS))"; \
+    echo "mode: replace"; \
+    echo "golden_x: free"; \
+    echo "coarse_cells: true"; \
+    echo "clock: $(call yaml_list,$($(1).clocks))"; \
+    echo "hints: ['in/stages']"; \
+    echo "constants: $(call yaml_zeros,$($(1).scan_enables))"; \
+    echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"; \
+    $(if $(filter 1,$(words $($(1).clocks))),,echo "control_rule: off";) \
+    echo "budget_wall_s: $(EQUIV_WALL)"; } > $$dir/job.yaml; \
+  cd $$dir && $(EQUIV_TOOL) --config job.yaml > equiv.log 2>&1 \
+  || { tail -20 equiv.log; exit 1; }; tail -1 equiv.log
+
+# ----------------------------------------------------------------------------
+# Sign-off before routing: $(call signoff_early,LEVEL,FILE)
+# ----------------------------------------------------------------------------
+signoff_early = $(SIGNOFF_TOOL) run signoff/$(1).toml --early $(2) \
+  > $(BUILD)/$(1)/early.log 2>&1 || { tail -30 $(BUILD)/$(1)/early.log; exit 1; }; \
+  tail -1 $(BUILD)/$(1)/early.log
