@@ -5,6 +5,7 @@
 module sgx_beat_fifo (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic [15:0]  bcast_valid,
   input  logic [127:0] bcast_value,
@@ -42,16 +43,24 @@ module sgx_beat_fifo (
   assign head_load       = head_from_body | head_from_input;
   assign body_write      = beat_in & ~head_from_input;
 
-  // head valid, pointers, retire pulse
+  // retire pulse, held low one edge ahead of the core reset like the
+  // port handshakes, so that it is known from the first reset edge on
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      bcast_retire <= 1'b0;
+    end else begin
+      bcast_retire <= pop;
+    end
+  end
+
+  // head valid, pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid    <= 1'b0;
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       body_count    <= 3'd0;
-      bcast_retire  <= 1'b0;
     end else begin
-      bcast_retire <= pop;
       if (head_free) begin
         head_valid <= ~body_empty | beat_in;
       end

@@ -62,6 +62,7 @@ module sgx_tile #(
   sgx_beat_fifo u_beat_fifo (
     .clk             (clk),
     .rst_n           (tile_rst_n),
+    .port_rst_n      (rst_n),
     .scan_en         (scan_en),
     .bcast_valid     (bcast_valid),
     .bcast_value     (bcast_value),
