@@ -51,14 +51,23 @@
     "top": "sgx_tb",
     "files": [
       "tb/sgx_model_pkg.sv",
-      "tb/sgx_pe_pkg.sv",
+      "tb/sgx_bench_pkg.sv",
       "tb/sgx_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=gather_stall +seed=2",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=handshake_reset",
+      "+test=registers",
+      "+test=edges",
+      "+test=equal",
+      "+test=whole_pass"
     ]
   },
   "spec": "doc/spec.rst",
