@@ -452,8 +452,15 @@ two results per cycle, with exactly one marker per pass.
 
 ``MERGE_DEPTH`` is 2 to 4. With a registered ready, a depth of 1 halves the
 rate of a node, because the input sees free room one cycle late, so 1 is
-rejected at elaboration. A depth of 2 sustains the full rate and is chosen
-pending the cell count of the trial synthesis. The depth moves the size more
+rejected at elaboration. The depth is set for each level from the trial
+synthesis, as the value whose cell count lies nearest the planned size. The
+tile keeps 2, with 30,779 cells against the planned 28,000, since every step
+of depth moves it further away. The top takes 4, with 14,783 cells of its own
+against the planned 16,000, where 2 and 3 gave 11,404 and 12,413. Depth 4 also
+lifts the root's rate on random distinct coordinates from about 1.91 to 1.99
+results per cycle in a unit simulation of the top tree. The trial synthesis
+run record gives the counts. The tile instantiates its tree with its own
+default, because the top sets no parameter of the tile. The depth moves the size more
 than any other parameter. Each step of depth adds 960 flops to each tile
 (15 nodes x 2 inputs x 32 bits) and 896 flops to the top (7 x 2 x 64 bits).
 At 0.36 um\ :sup:`2` a flop, that is about 350 um\ :sup:`2` of cells in each
@@ -760,7 +767,7 @@ The budgets are given in the following table.
    * - Credit loops
      - 4 cycles, with 5 credits and 5 entries
    * - ``MERGE_DEPTH``
-     - 2, within 2 to 4
+     - 2 in the tile and 4 in the top, within 2 to 4
    * - SLVT share
      - At most 25% of the cells of each level
    * - IR drop at the virus power
