@@ -36,8 +36,12 @@ synthesize = mkdir -p $(BUILD)/$(1) && \
 # ----------------------------------------------------------------------------
 # Layout: $(call layout,LEVEL,SCRIPT,LOG)
 # ----------------------------------------------------------------------------
+# A level's own settings of the layout tool, if any, stand in
+# tools/layout_LEVEL.tcl; its stages source them once the database is open.
+layout_settings = $(wildcard tools/layout_$(1).tcl)
+
 layout = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
-  FLOW_NETLIST=$(BUILD)/$(1)/synth.v \
+  FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_TOOL_SETTINGS="$(call layout_settings,$(1))" \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
   || { tail -20 $(3); exit 1; }
 
@@ -49,11 +53,25 @@ views = VIEW_CORNER=$(2) FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SDC=constra
   > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Picture: $(call picture,DEF,PNG)
+# Picture: $(call picture,DEF,PNG,BLOCK_LEFS)
 # ----------------------------------------------------------------------------
-picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+picture = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" QT_QPA_PLATFORM=offscreen \
   $(PICTURE_TOOL) -no_splash -exit flow/common/picture.tcl > $(2:.png=_picture.log) 2>&1 \
   || { tail -20 $(2:.png=_picture.log); exit 1; }
+
+# ----------------------------------------------------------------------------
+# GDS: $(call stream_gds,DEF,GDS,MORE_OPTIONS)
+# ----------------------------------------------------------------------------
+# KLayout streams the DEF with the kit's layer map and puts in the kit's
+# cell layouts.
+ASAP7_DIR     := /opt/orfs/flow/platforms/asap7
+GDS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+stream_gds = $(GDS_PYTHON) flow/common/gds.py --def $(1) --output $(2) \
+  --tech $(ASAP7_DIR)/KLayout/asap7.lyt --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,--lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef \
+                    --gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(3) \
+  > $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); rm -f $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Equivalence: $(call equivalence,LEVEL,NETLIST)
@@ -104,3 +122,48 @@ equivalence = set -e; \
 signoff_early = $(SIGNOFF_TOOL) run signoff/$(1).toml --early $(2) \
   > $(BUILD)/$(1)/early.log 2>&1 || { tail -30 $(BUILD)/$(1)/early.log; exit 1; }; \
   tail -1 $(BUILD)/$(1)/early.log
+
+# ----------------------------------------------------------------------------
+# Simulation: $(call simulate,BENCH,FILES,LOG,PASS_LINE)
+# ----------------------------------------------------------------------------
+# Four states from unknown, netlists without their specify blocks. A run
+# passes only when the simulator exits 0 and the bench printed its pass line.
+SIM_TOOL      := poppy
+SIM_SEED      ?= 1
+
+simulate = printf '%s\n' $(2) > $(3:.log=.f) && \
+  $(SIM_TOOL) sim -f $(3:.log=.f) --top $(1) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify \
+  > $(3) 2>&1 && grep -q '^$(4)' $(3)
+
+# ----------------------------------------------------------------------------
+# Flat timing: $(call flat_timing,OUT_DIR,SDC_DIR,MODES,CORNERS)
+# ----------------------------------------------------------------------------
+# The top with its eight tiles in the router, one session a mode and corner.
+# Until the top is routed, a first session estimates its wires from its last
+# placed stage. A session passes only when it printed its pass line.
+flat_timing = mkdir -p $(1) && \
+  FLAT_BUILD=$(BUILD) FLAT_OUT=$(1) \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/top_parasitics.tcl \
+  > $(1)/top_parasitics.log 2>&1 || { tail -5 $(1)/top_parasitics.log; exit 1; }; \
+  tail -1 $(1)/top_parasitics.log; status=0; \
+  for mode in $(3); do for corner in $(4); do \
+    log=$(1)/$${mode}_$${corner}.log; \
+    FLAT_BUILD=$(BUILD) FLAT_OUT=$(1) FLAT_SDC_DIR=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+    grep '^NOTE\|^FLAT\|^PATH' $$log; \
+    grep -q "^FLAT TIMING PASS $$mode $$corner" $$log || { grep -q '^FLAT TIMING FAIL' $$log || tail -5 $$log; status=1; }; \
+  done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Level figures: $(call level_figures,LEVELS,CORNERS,LOG_DIR,DEF)
+# ----------------------------------------------------------------------------
+# Each level and corner in a session of its own; DEF, if given, replaces the
+# level's routed layout.
+level_figures = mkdir -p $(3) && status=0; \
+  for level in $(1); do for corner in $(2); do \
+    log=$(3)/$${level}_$${corner}.log; \
+    FIGURES_BUILD=$(BUILD) FIGURES_LEVEL=$$level FIGURES_CORNER=$$corner FIGURES_DEF=$(4) \
+    $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/level_figures.tcl > $$log 2>&1; \
+    grep '^NOTE\|^FIGURE\|^LEVEL' $$log; \
+    grep -q "^LEVEL FIGURES PASS $$level $$corner" $$log || { grep -q '^LEVEL FIGURES FAIL' $$log || tail -5 $$log; status=1; }; \
+  done; done; exit $$status
