@@ -15,13 +15,13 @@ RTL     := $(sort $(wildcard rtl/*.sv))
 # ----------------------------------------------------------------------------
 # The top is synthesized with the tile as a black box, with the timing
 # models in synth_views if any; its layout reads the tile's routed views.
-sgx_tile.stages        := floorplan place cts route
+sgx_tile.stages        := floorplan place cts route final
 sgx_tile.blackboxes    :=
 sgx_tile.clocks        := clk
 sgx_tile.scan_enables  := scan_en
 sgx_tile.scan_outputs  := scan_out
 
-sgx_top.stages         := floorplan place global_route
+sgx_top.stages         := floorplan place cts global_route route final
 sgx_top.blackboxes     := sgx_tile
 sgx_top.synth_views    :=
 sgx_top.blocks         := sgx_tile
@@ -37,8 +37,8 @@ $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route picture views check equiv early early-synth \
-        floorplan-check ci clean
+.PHONY: all synth floorplan place cts route final gds picture views check equiv early \
+        early-synth floorplan-check congestion ir-alignment ci ci-layout ci-function clean
 
 all: place
 
@@ -91,7 +91,7 @@ define layout_stage
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(3) $$(call block_views_done,$(1)) FORCE
 	$$(call if_changed,$(BUILD)/$(1)/$(2).key,\
 	  $(BUILD)/$(1)/$(3) $(COMMON_TCL) flow/$(1)/$(2).tcl $$(call level_helpers,$(1)) \
-	  constraints/$(1)_*.sdc $$(call block_views,$(1)),,\
+	  constraints/$(1)_*.sdc $$(call block_views,$(1)) $$(call layout_settings,$(1)),,\
 	  $$@,$$(call layout,$(1),flow/$(1)/$(2).tcl,$(BUILD)/$(1)/$(2).log))
 endef
 
@@ -109,17 +109,27 @@ $(foreach level,$(TILE) $(TOP),\
     $(eval $(call layout_stage,$(level),$(lastword $(subst :, ,$(pair))),$(firstword $(subst :, ,$(pair)))))))
 
 # Views for the level above: abstract LEF and a timing model per corner,
-# from the routed database
-$(BUILD)/%/views/ss.done: $(BUILD)/%/route.odb flow/common/views.tcl
+# from the final database, each corner in a session of its own
+$(BUILD)/%/views/ss.done: $(BUILD)/%/final.odb flow/common/views.tcl constraints/%_func.sdc
 	$(call views,$*,ss)
 	touch $@
 
-$(BUILD)/%/views/ff.done: $(BUILD)/%/route.odb flow/common/views.tcl
+$(BUILD)/%/views/ff.done: $(BUILD)/%/final.odb flow/common/views.tcl constraints/%_func.sdc
 	$(call views,$*,ff)
 	touch $@
 
+$(BUILD)/%/views/tt.done: $(BUILD)/%/final.odb flow/common/views.tcl constraints/%_func.sdc
+	$(call views,$*,tt)
+	touch $@
+
+# GDS from the final DEF and the kit's cell layouts
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
+	$(call stream_gds,$(BUILD)/$*/final.def,$@)
+
 $(BUILD)/%.png: $(BUILD)/%.odb flow/common/picture.tcl
-	$(call picture,$(BUILD)/$*.def,$@)
+	$(call picture,$(BUILD)/$*.def,$@,$(call block_lefs,$(firstword $(subst /, ,$*))))
+
+block_lefs = $(foreach block,$($(1).blocks),$(BUILD)/$(block)/views/$(block).lef)
 
 # ----------------------------------------------------------------------------
 # Targets by level
@@ -129,9 +139,39 @@ floorplan: $(BUILD)/$(LEVEL)/floorplan.odb
 place:     $(BUILD)/$(LEVEL)/place.odb $(BUILD)/$(LEVEL)/place.png
 cts:       $(BUILD)/$(LEVEL)/cts.odb
 route:     $(BUILD)/$(LEVEL)/route.odb $(BUILD)/$(LEVEL)/route.png
+final:     $(BUILD)/$(LEVEL)/final.odb $(BUILD)/$(LEVEL)/final.gds $(BUILD)/$(LEVEL)/final.png
+gds:       $(BUILD)/$(LEVEL)/final.gds
 stage-%:   $(BUILD)/$(LEVEL)/%.odb ; @:
 picture:   $(BUILD)/$(LEVEL)/place.png
-views:     $(BUILD)/$(LEVEL)/views/ss.done $(BUILD)/$(LEVEL)/views/ff.done
+views:     $(BUILD)/$(LEVEL)/views/ss.done $(BUILD)/$(LEVEL)/views/ff.done \
+           $(BUILD)/$(LEVEL)/views/tt.done
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+# The top's GDS holds the tile's own layout under each of its instances.
+$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TILE)/final.gds flow/common/gds.py
+	$(call stream_gds,$(BUILD)/$(TOP)/final.def,$@,\
+	  --lef $(BUILD)/$(TILE)/views/$(TILE).lef --block $(BUILD)/$(TILE)/final.gds)
+
+# Track use over the spine (47.52 um tall) from the global route's guides
+$(BUILD)/$(TOP)/congestion.png: $(BUILD)/$(TOP)/global_route.odb flow/sgx_top/congestion_map.tcl
+	tclsh flow/sgx_top/congestion_map.tcl $(BUILD)/$(TOP)/global_route.guide $@ 47.52
+
+# Power sources under the nominal bump map, from the final layout's M9
+# straps. Sign-off reads the committed copy, and holds it equal to this one.
+$(BUILD)/$(TOP)/$(TOP).bumps.toml: $(BUILD)/$(TOP)/final.odb scripts/bump_map.py
+	python3 scripts/bump_map.py --def $(BUILD)/$(TOP)/final.def --output $@
+
+# Static drop of the top with the bump map moved against the die
+ir-alignment: $(BUILD)/$(TOP)/$(TOP).bumps.toml
+	python3 scripts/ir_alignment.py --def $(BUILD)/$(TOP)/final.def --threads $(THREADS)
+
+congestion: $(BUILD)/$(TOP)/congestion.png
+
+ifeq ($(LEVEL),$(TOP))
+final: $(BUILD)/$(TOP)/$(TOP).bumps.toml $(BUILD)/$(TOP)/congestion.png
+endif
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -156,15 +196,151 @@ early-synth: $(BUILD)/$(LEVEL)/synth.v
 
 # Outline, pins, layers and scan chains against the floorplan's targets
 floorplan-check: $(BUILD)/$(LEVEL)/place.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) \
+	python3 scripts/check_floorplan.py --level $(LEVEL) $(addprefix --lef ,$(call block_lefs,$(LEVEL))) \
 	  --floorplan $(BUILD)/$(LEVEL)/floorplan.def --placed $(BUILD)/$(LEVEL)/place.def
+
+# ----------------------------------------------------------------------------
+# Simulation checks
+# ----------------------------------------------------------------------------
+# Netlists are taken as the flow left them, final.v or else route.v, and a
+# missing one fails the check. The kit has Verilog models of its RVT cells
+# only, so the LVT and SLVT models are written from Liberty at each run.
+.PHONY: scan-sim scan-sim-fault xprop xprop-fault
+
+SIM_DIR       := $(BUILD)/sim
+netlist        = $(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/route.v)
+level_netlists = $(call netlist,$(1)) $(foreach block,$($(1).blocks),$(call netlist,$(block)))
+
+cell_models = python3 scripts/cell_models.py $(foreach lib,$(SS_LIBS),--liberty $(lib)) \
+  $(foreach file,$(2),--source $(file)) --output $(1)
+
+# $(call scan_check,LEVEL,DIR,NETLISTS)
+scan_check = rm -rf $(2) && mkdir -p $(2) && \
+  python3 scripts/scan_chains.py --top $(1) --package $(2)/scan_chains_pkg.sv \
+    --order $(2)/order.txt $(3) && \
+  $(call cell_models,$(2)/cells.v,$(3)) && \
+  { $(call simulate,$(1)_scan_tb,$(2)/cells.v $(3) $(2)/scan_chains_pkg.sv \
+      tests/scan/scan_shift.sv tests/scan/$(1)_scan_tb.sv,$(2)/scan.log,SCAN PASS); \
+    status=$$?; grep '^chain\|^SCAN' $(2)/scan.log || tail -20 $(2)/scan.log; exit $$status; }
+
+# $(call xprop_check,LEVEL,DIR,FILES)
+xprop_check = echo "$(2)"; rm -rf $(2) && mkdir -p $(2) && \
+  $(call cell_models,$(2)/cells.v,$(3)) && \
+  { $(call simulate,$(1)_xprop_tb,$(2)/cells.v $(3) tests/xprop/$(1)_xprop_tb.sv,\
+      $(2)/xprop.log,XPROP PASS); \
+    status=$$?; grep 'unknown after\|^traffic\|^XPROP' $(2)/xprop.log || tail -20 $(2)/xprop.log; \
+    exit $$status; }
+
+# Shift through every chain, the top's with the tile netlist in it
+scan-sim: scan-sim-$(TILE) scan-sim-$(TOP)
+
+scan-sim-%: FORCE
+	@$(call scan_check,$*,$(SIM_DIR)/scan/$*,$(call level_netlists,$*))
+
+# Tile netlist copies with one fault each, which the check must find
+scan-sim-fault: scan-sim-$(TILE)
+	@dir=$(SIM_DIR)/scan-fault; rm -rf $$dir; mkdir -p $$dir; \
+	for pair in 'swap-scan-input:^SCAN CHAINS FAIL' 'hold-scan-enable:^SCAN FAIL'; do \
+	  fault=$${pair%%:*}; expected=$${pair#*:}; \
+	  python3 tests/scan/fault_netlist.py --fault $$fault --netlist $(call netlist,$(TILE)) \
+	    --order $(SIM_DIR)/scan/$(TILE)/order.txt --output $$dir/$$fault.v || exit 1; \
+	  if ( $(call scan_check,$(TILE),$$dir/$$fault,$$dir/$$fault.v) ) > $$dir/$$fault.log 2>&1; then \
+	    echo "$$fault: not found"; exit 1; \
+	  fi; \
+	  grep 'FAIL' $$dir/$$fault.log; \
+	  grep -q "$$expected" $$dir/$$fault.log || { echo "$$fault: failed for another reason"; exit 1; }; \
+	done
+
+# Control outputs after reset: the top's RTL, the tile's RTL and netlist
+xprop: xprop-$(TILE) xprop-$(TOP)
+
+xprop-$(TOP): FORCE
+	@$(call xprop_check,$(TOP),$(SIM_DIR)/xprop/$(TOP),$(RTL))
+
+xprop-$(TILE): FORCE
+	@status=0; \
+	( $(call xprop_check,$(TILE),$(SIM_DIR)/xprop/$(TILE)_rtl,$(RTL)) ) || status=1; \
+	( $(call xprop_check,$(TILE),$(SIM_DIR)/xprop/$(TILE)_netlist,$(call netlist,$(TILE))) ) \
+	  || status=1; \
+	exit $$status
+
+# A copy of the stream input without the reset of its skid flag
+xprop-fault: FORCE
+	@dir=$(SIM_DIR)/xprop-fault; rm -rf $$dir; mkdir -p $$dir; \
+	sed '/skid_full <= 1.b0;/d' rtl/sgx_stream_in.sv > $$dir/sgx_stream_in.sv; \
+	if cmp -s rtl/sgx_stream_in.sv $$dir/sgx_stream_in.sv; then echo "no reset removed"; exit 1; fi; \
+	if ( $(call xprop_check,$(TOP),$$dir/run,\
+	       $(filter-out rtl/sgx_stream_in.sv,$(RTL)) $$dir/sgx_stream_in.sv) ) > $$dir/fault.log 2>&1; then \
+	  echo "removed reset: not found"; exit 1; \
+	fi; \
+	grep 'unknown after\|FAIL' $$dir/fault.log; \
+	grep -q '^stream_ready .*FAIL' $$dir/fault.log || { echo "failed for another reason"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off scripts
+# ----------------------------------------------------------------------------
+# Checks that the sign-off command leaves to the project, on the levels as
+# they were last built; a missing input fails them.
+.PHONY: flat-timing level-figures signoff-scripts signoff-scripts-fault
+
+FAULT_DIR := $(BUILD)/scripts-fault
+final_def  = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/route.def)
+
+# The top with its eight tiles, in both modes at both corners
+flat-timing:
+	@$(call flat_timing,$(BUILD)/flat_timing,constraints,func shift,ss ff)
+
+# SLVT share, utilization, clock latency and skew of each level
+level-figures:
+	@$(call level_figures,$(TILE) $(TOP),ss ff,$(BUILD)/figures,)
+
+signoff-scripts: flat-timing level-figures
+	$(MAKE) LEVEL=$(TOP) floorplan-check
+
+# Copies of the inputs with one fault each, which each script must find: the
+# core clock tightened to 600 ps, the tile's buffers and inverters swapped
+# to SLVT, and the last tile moved 3 um east.
+signoff-scripts-fault: FORCE
+	@rm -rf $(FAULT_DIR); mkdir -p $(FAULT_DIR)/constraints; \
+	sed 's/-period 937 /-period 600 /' constraints/$(TOP)_func.sdc > $(FAULT_DIR)/constraints/$(TOP)_func.sdc; \
+	cp constraints/$(TOP)_common.sdc $(FAULT_DIR)/constraints; \
+	if ( $(call flat_timing,$(FAULT_DIR)/flat_timing,$(FAULT_DIR)/constraints,func,ss) ) \
+	  > $(FAULT_DIR)/flat_timing.log 2>&1; then echo "tightened clock: not found"; exit 1; fi; \
+	grep '^FLAT TIMING FAIL' $(FAULT_DIR)/flat_timing.log; \
+	grep -q '^FLAT TIMING FAIL func ss: setup slack -[1-9][0-9][0-9]\.' $(FAULT_DIR)/flat_timing.log \
+	  || { echo "tightened clock: failed for another reason"; exit 1; }; \
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ ((BUF|HB|INV)[A-Za-z0-9]*_ASAP7_75t)_L / \1_SL /' \
+	  $(call final_def,$(TILE)) > $(FAULT_DIR)/$(TILE)_slvt.def; \
+	if ( $(call level_figures,$(TILE),ss,$(FAULT_DIR)/figures,$(FAULT_DIR)/$(TILE)_slvt.def) ) \
+	  > $(FAULT_DIR)/level_figures.log 2>&1; then echo "SLVT buffers: not found"; exit 1; fi; \
+	grep '^LEVEL FIGURES FAIL' $(FAULT_DIR)/level_figures.log; \
+	grep -q '^LEVEL FIGURES FAIL $(TILE) ss: SLVT share' $(FAULT_DIR)/level_figures.log \
+	  || { echo "SLVT buffers: failed for another reason"; exit 1; }; \
+	awk '$$3 == "$(TILE)" && index($$2, "[7") { $$7 += 3000 } { print }' \
+	  $(BUILD)/$(TOP)/place.def > $(FAULT_DIR)/$(TOP)_moved.def; \
+	if python3 scripts/check_floorplan.py --level $(TOP) $(addprefix --lef ,$(call block_lefs,$(TOP))) \
+	     --floorplan $(FAULT_DIR)/$(TOP)_moved.def --placed $(FAULT_DIR)/$(TOP)_moved.def \
+	     > $(FAULT_DIR)/floorplan_check.log 2>&1; then echo "moved tile: not found"; exit 1; fi; \
+	grep '^FLOORPLAN CHECK FAIL' $(FAULT_DIR)/floorplan_check.log; \
+	grep -q 'FAIL: channel of 12' $(FAULT_DIR)/floorplan_check.log \
+	  || { echo "moved tile: failed for another reason"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci:
+ci: ci-layout ci-function
+
+ci-layout:
 	$(MAKE) LEVEL=$(TILE) synth place check equiv floorplan-check early
-	$(MAKE) LEVEL=$(TOP) synth early-synth
+	$(MAKE) LEVEL=$(TOP) synth early-synth xprop-$(TOP)
+
+# The bench at both levels; coverage and mutants once, at the top, whose
+# RTL holds every module of the tile too
+ci-function:
+	signoff run signoff/$(TILE).toml --only lock,design,bench \
+	  --out $(BUILD)/signoff/ci-$(TILE) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/ci-$(TOP) -j $(THREADS)
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)

@@ -72,6 +72,16 @@ driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Power virus
+# ----------------------------------------------------------------------------
+# Power and drop are measured over the workload's steady window, which the
+# testbench prints; the whole run would also average in reset and the table
+# load.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

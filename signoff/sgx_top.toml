@@ -1,8 +1,13 @@
 # ============================================================================
 # sgx_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/sgx_top.limits.toml"
+include = ["signoff/sgx_top.limits.toml", "$bump_map"]
 design  = "designs/sgx_top.json"
+
+# The nominal bump map's feed points, written by scripts/bump_map.py from the
+# final layout. The IR alignment runs give a moved map in its place.
+[vars]
+bump_map = "signoff/sgx_top.bumps.toml"
 
 [files]
 synth = "build/sgx_top/synth.v"
@@ -27,11 +32,64 @@ sdc  = ["constraints/sgx_top_shift.sdc"]
 name = "sgx_tile"
 lef  = "build/sgx_tile/views/sgx_tile.lef"
 gds  = "build/sgx_tile/final.gds"
-lib  = { slow = "build/sgx_tile/views/sgx_tile_slow.lib", fast = "build/sgx_tile/views/sgx_tile_fast.lib" }
+lib  = { slow = "build/sgx_tile/views/sgx_tile_ss.lib", typical = "build/sgx_tile/views/sgx_tile_tt.lib", fast = "build/sgx_tile/views/sgx_tile_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Bump map
+# ----------------------------------------------------------------------------
+# The committed feed points must equal those taken from the final layout.
+[[rebuilt]]
+committed = "signoff/sgx_top.bumps.toml"
+built     = "build/sgx_top/sgx_top.bumps.toml"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# The entry covers functional mode alone. Sign-off searches no crossing in
+# shift mode, which only shifts the scan chains, so a shift entry would match
+# nothing and fail.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each taken only by two-flop reset synchronizers"
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.u_front.request$*"]
+reason = "request level from reg_clk into clk, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regport.u_core.done$*"]
+reason = "done level from clk back into reg_clk, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.u_front.hold_write*", "u_regport.u_front.hold_addr*",
+          "u_regport.u_front.hold_wdata*"]
+reason = "held access, loaded as the request rises and taken in clk after its synchronized level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regport.u_core.done_rdata*"]
+reason = "read data, loaded before the done level rises and taken in reg_clk after its synchronized level"
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The tiles' models give their scan inputs a setup arc to clk, though in
+# functional mode every tile scan flop holds its data input.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["g_tile[*].u_tile.scan_in"]
+modes  = ["func"]
+reason = "tile chain inputs carry nothing in functional mode, where scan_en is 0"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -5,12 +5,18 @@
 source [file join [file dirname [info script]] cells.tcl]
 
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs $::env(PICTURE_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
+# 0.1 um a pixel, coarser on a die over 200 um wide, so that no picture is
+# more than 2,000 pixels across
+set block      [ord::get_db_block]
+set die_width  [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set resolution [expr {max(0.1, $die_width / 2000.0)}]
+
 # supply nets hidden, so that cells and signal wires show
-save_image -resolution 0.1 \
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

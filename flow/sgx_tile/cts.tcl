@@ -35,10 +35,11 @@ read_flow_constraints
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup at SS and hold at both corners; 6 ps of hold are kept in hand for
-# the top's wires around the tile.
+# Setup at SS and hold at both corners. 12 ps of hold are kept in hand:
+# flat timing at the top reads hold inside a block 4 to 6 ps worse than the
+# block alone, and the routed tile ends about 2 ps under the margin.
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 6
+repair_timing -setup -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 

@@ -18,7 +18,7 @@ global_route -verbose \
 # adds are updated at the end.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 6
+repair_timing -setup -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental
 

@@ -4,8 +4,11 @@
 
 source flow/common/stage.tcl
 source flow/sgx_top/tile_views.tcl
+source flow/sgx_top/timing.tcl
 
-open_stage place
+open_stage cts 1
+source $::env(FLOW_TOOL_SETTINGS)
+
 set_routing_layers -signal $signal_layer_lowest-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
@@ -30,15 +33,18 @@ global_route -allow_congestion -verbose \
 # Repair on routed wires
 # ----------------------------------------------------------------------------
 # Paths through long spine nets that the router put on M2 are repaired on
-# their routed parasitics, and the touched nets are routed once more. Design
-# repair is left out: on these wires it buffered some 19,000 nets over and
-# into the tiles for edges that no limit asks for, and no slew or load
-# limit is broken without it.
+# their routed parasitics, and the touched nets are routed once more. Hold
+# is repaired here at both corners, with no margin: these wires read hold
+# about 10 ps worse than extraction does, and the last picosecond is left
+# to the repair on extracted wires after detailed routing.
+estimate_parasitics -global_routing
+read_top_constraints
 estimate_parasitics -global_routing
 report_worst_slack -max
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+repair_design
+repair_timing -setup -hold -hold_margin 0
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/global_route.guide
 

@@ -8,6 +8,8 @@ source flow/common/scan.tcl
 source flow/sgx_top/tile_views.tcl
 
 open_stage floorplan
+source $::env(FLOW_TOOL_SETTINGS)
+
 set_routing_layers -signal $signal_layer_lowest-M7 -clock M4-M7
 
 set block [ord::get_db_block]
@@ -110,17 +112,21 @@ for {set c 0} {$c < 7} {incr c} {
 set register_chain [lindex [order_scan_chains [scan_flops_of_clock reg_clk] 1 2.16] 0]
 stitch_scan_chain $register_chain "scan_in\[71\]" "scan_out\[71\]"
 
+# The buffers' names leave out the port's brackets: a bracket inside a
+# name is escaped differently in SPEF and Verilog, and sign-off's
+# parasitics then missed these nets.
 set port_buffer BUFx2_ASAP7_75t_L
 foreach port [concat [bus_bits scan_in 64 71] [bus_bits scan_out 64 71]] {
   set box   [[$block findBTerm $port] getBBox]
   set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $spine_low]
+  set name  [string map {\[ "" \] ""} $port]
   if {[string match scan_in* $port]} {
     set net    [[$block findBTerm $port] getNet]
     set buffer [insert_buffer -net [$net getName] -buffer_cell $port_buffer \
-                  -location $place -buffer_name ${port}_buffer -net_name ${port}_buffered]
+                  -location $place -buffer_name ${name}_buffer -net_name ${name}_buffered]
   } else {
     set buffer [insert_buffer -load_pins [get_ports $port] -buffer_cell $port_buffer \
-                  -location $place -buffer_name ${port}_buffer -net_name ${port}_buffered]
+                  -location $place -buffer_name ${name}_buffer -net_name ${name}_buffered]
   }
   set_dont_touch $buffer
 }
@@ -128,6 +134,11 @@ foreach port [concat [bus_bits scan_in 64 71] [bus_bits scan_out 64 71]] {
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Sizing keeps each cell's threshold voltage, here and in the later stages,
+# so that SLVT cells come only from swaps on paths that miss. Sized for
+# area as well, the repairs had made 22% of the cells SLVT against a limit
+# of 25%.
+set_opt_config -keep_sizing_vt 1
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

@@ -1,0 +1,93 @@
+# ============================================================================
+# cts.tcl : top clock trees, scan reorder and repair
+# ============================================================================
+
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/sgx_top/tile_views.tcl
+source flow/sgx_top/timing.tcl
+
+open_stage place
+source $::env(FLOW_TOOL_SETTINGS)
+
+set_routing_layers -signal $signal_layer_lowest-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Trees for clk and reg_clk grow from their pins at the south centre. Each
+# tile's clk pin is a sink whose model gives the insertion delay of the
+# tile's own tree (its max_clock_tree_path, about 215 ps at SS). The builder
+# counts that delay into the balance, so the tile pins are reached that much
+# ahead of the spine's flops and the tiles' flops share the spine's edge.
+clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 30
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Spread clock buffers
+# ----------------------------------------------------------------------------
+# Each clock buffer keeps two free sites on either side, so that buffers of
+# neighbouring leaves do not abut in the dense flop rows of the spine.
+set clock_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend clock_cells [$inst getName]
+  }
+}
+puts "clock buffers: [llength $clock_cells]"
+set_placement_padding -instances [get_cells $clock_cells] -left 2 -right 2
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+# The kept buffer at each of the top's scan outputs is let go while its
+# chain is joined to it anew.
+set chain_ends {}
+for {set c 64} {$c < 72} {incr c} {
+  foreach iterm [[[$block findBTerm "scan_out\[$c\]"] getNet] getITerms] {
+    lappend chain_ends [$iterm getInst]
+  }
+}
+foreach inst $chain_ends {
+  $inst setDoNotTouch 0
+}
+for {set c 64} {$c < 72} {incr c} {
+  reorder_scan_chain "scan_in\[$c\]" "scan_out\[$c\]"
+}
+foreach inst $chain_ends {
+  $inst setDoNotTouch 1
+}
+puts "idle buffers removed: [remove_idle_buffers]"
+
+# ----------------------------------------------------------------------------
+# Port budgets behind the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_top_constraints
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Setup only. Hold waits for the global route: repaired on placement wires
+# it put some 3,000 buffers on port paths, several of which ended with over
+# 100 ps of hold in hand once extracted.
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage cts
+set report_dir $build_dir/reports/cts
+report_clock_skew                            > $report_dir/skew.txt
+report_clock_skew -include_internal_latency >> $report_dir/skew.txt
+report_clock_skew -hold -corner ff          >> $report_dir/skew.txt
+report_clock_latency                         > $report_dir/latency.txt
+report_clock_latency -include_internal_latency >> $report_dir/latency.txt
+save_stage cts

@@ -1,0 +1,50 @@
+.. ============================================================================
+.. README.rst : table of the layout and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Table of Runs
+===============
+
+Each run of the flow or of sign-off is given a row in the following table.
+Slacks are in ps, setup at SS and hold at the worse of SS and FF, as the
+flow read them after extraction unless the stage is sign-off. Overflow is
+that of the global route in tracks over its gcell edges, and the DRC count
+is the router's. Area is the cell area in um2. A dash marks a figure that
+the run did not give. Runs that decided something have a record of their
+own, named in the first column.
+
+======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
+Run                     Date        State        Level   Stage        WNS     TNS     Hold   Overflow     DRC   Area    Cells
+======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
+top-01 A                2026-12-22  40ad4b4 + t  top     final        +12.3   0       -1.6   139 on 139   0     88,378  46,131
+top-01 A sign-off       2026-12-22  40ad4b4 + t  top     sign-off     -12.6   -132.8  -84.1  -            -     -       -
+top-02 B                2026-12-22  40ad4b4 + t  top     final        -3.1    -3.1    +1.5   -            0     88,751  45,881
+top-02 C                2026-12-22  40ad4b4 + t  top     final        -1.7    -3.0    +4.2   -            0     -       -
+top-02 D                2026-12-22  40ad4b4 + t  top     final        +21.8   0       -3.4   -            0     -       42,667
+top-02 E                2026-12-22  40ad4b4 + t  top     final        -0.8    -0.8    -0.7   78 on 78     0     88,296  42,473
+top-02 E sign-off       2026-12-22  40ad4b4 + t  top     sign-off     >0      0       -0.8   -            -     -       -
+top-02 F                2026-12-22  40ad4b4 + t  top     final        -8.3    -22.7   -0.6   -            0     -       42,473
+top-02 G                2026-12-22  40ad4b4 + t  top     final        -1.0    -1.0    +4.3   78 on 78     0     88,330  43,033
+top-02 G sign-off       2026-12-22  40ad4b4 + t  top     sign-off     +20.0   0       +4.6   -            -     -       -
+tile-01-route           2026-12-22  40ad4b4 + t  tile    final        +64.8   0       +5.2   40 on 37     0     5,955   37,310
+tile-02-signoff         2026-12-22  40ad4b4 + t  tile    sign-off     +62.6   0       +5.2   -            0     5,920   37,310
+tile-03-route           2026-12-22  40ad4b4 + t  tile    final        +70.9   0       +7.8   43 on 36     0     5,969   37,494
+tile-04-route           2026-12-22  40ad4b4 + t  tile    final        +81.0   0       +9.6   34 on 30     0     5,980   37,681
+tile-05-signoff         2026-12-22  40ad4b4 + t  tile    sign-off     +75.7   0       +8.5   -            0     5,945   37,681
+tile-06-power           2026-12-22  b460cf2 + t  tile    power, ir    -       -       -      -            -     -       -
+tile-07-route           2026-12-22  5bf3c4a + t  tile    final        +57.6   0       +8.4   53 on 46     0     5,946   37,410
+tile-08-signoff         2026-12-22  5bf3c4a + t  tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+tile-09-partial         2026-12-22  5bf3c4a + t  tile    tests, ir    -       -       -      -            -     -       -
+tile-10-signoff         2026-12-22  5bf3c4a + t  tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+tile-11-partial         2026-12-22  5bf3c4a + t  tile    mutants      -       -       -      -            -     -       -
+======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
+
+The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
+day, which held the flow scripts named in each record, and ``b460cf2 + t``
+and ``5bf3c4a + t`` are those commits with the working tree. The tile's
+overflow is that of its first global route, which its later passes brought
+to 0 on every layer.

@@ -1,0 +1,21 @@
+name,figure,value
+sgx_tile,bench_cycles,9908
+sgx_tile,bench_dst_latency_max_cycles,7
+sgx_tile,bench_equal_gather_per_cycle,1.999
+sgx_tile,bench_gather_per_cycle,1.984
+sgx_tile,bench_lane_busy_min_pct,99.11
+sgx_tile,bench_port_busy_min_pct,99.01
+sgx_tile,bench_window_end_ns,7998.7
+sgx_tile,bench_window_start_ns,7054.2
+sgx_tile,cell_area_um2,5910.69
+sgx_tile,core_area_um2,10174.5
+sgx_tile,die_area_um2,10380
+sgx_tile,excepted_endpoints,0
+sgx_tile,exceptions,2
+sgx_tile,hold_slack_ns,0.008989
+sgx_tile,period_ns,0.937
+sgx_tile,power_mw,16.4157
+sgx_tile,setup_slack_ns,0.059658
+sgx_tile,synth_cells,30752
+sgx_tile,timed_endpoints,39744
+sgx_tile,wire_length_um,247091
