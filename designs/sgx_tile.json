@@ -55,7 +55,8 @@
       "+test=registers",
       "+test=edges",
       "+test=equal",
-      "+test=whole_pass"
+      "+test=whole_pass",
+      "+test=pressure +seed=3"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

@@ -67,7 +67,8 @@
       "+test=registers",
       "+test=edges",
       "+test=equal",
-      "+test=whole_pass"
+      "+test=whole_pass",
+      "+test=pressure +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

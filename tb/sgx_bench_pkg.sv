@@ -247,6 +247,42 @@ package sgx_bench_pkg;
       return beat;
     endfunction
 
+    // masked lanes in one band
+    static function beat_t band_beat(bit [15:0] valid, bit [15:0] low, bit [15:0] high, bit equal, int gap);
+      beat_t     beat;
+      bit [15:0] coord [LANES];
+
+      beat = empty_beat(gap);
+      for (int i = 0; i < LANES; i++) coord[i] = 16'($urandom_range(int'(high), int'(low)));
+      if (equal) begin
+        for (int i = 1; i < LANES; i++) coord[i] = coord[0];
+      end
+      sort_coords(coord);
+      for (int i = 0; i < LANES; i++) begin
+        if (valid[i]) set_lane(beat, i, coord[i]);
+      end
+      if (beat.valid == 16'h0000) set_lane(beat, 0, coord[0]);
+      return beat;
+    endfunction
+
+    // lane i in band i
+    static function beat_t lane_band_beat(bit [15:0] low [LANES], bit [15:0] high [LANES], int gap);
+      beat_t beat;
+      beat = empty_beat(gap);
+      for (int lane = 0; lane < LANES; lane++) begin
+        set_lane(beat, lane, 16'($urandom_range(int'(high[lane]), int'(low[lane]))));
+      end
+      return beat;
+    endfunction
+
+    // every spacing-th lane from the first
+    static function bit [15:0] spaced_mask(int first, int spacing);
+      bit [15:0] mask;
+      mask = 16'h0000;
+      for (int lane = first; lane < LANES; lane += spacing) mask[lane] = 1'b1;
+      return mask;
+    endfunction
+
     // coordinates at the boundaries
     static function beat_t edge_beat(bit [15:0] bound [BOUNDARIES], bit end_of_pass);
       bit [15:0] pick [LANES];

@@ -1378,6 +1378,141 @@ module sgx_tb;
   endtask
 
   // ==========================================================================
+  // Run: each tile stalled alone, lanes crowding one port
+  // ==========================================================================
+
+  // Beats held while every PE of one tile holds pe_dst_ready low: one lane per
+  // port fills the 5 entries of each port FIFO, then the route register, the
+  // compare register, the 5 beats of the beat FIFO, and the stream input and
+  // skid registers of the top.
+  localparam int STALL_BEATS = 5 + 1 + 1 + 5 + 2;
+
+  // Tables close together, so band k lies inside range k of every tile.
+  task automatic close_tables(output bit [15:0] low [LANES], output bit [15:0] high [LANES]);
+    bit [15:0] base  [BOUNDARIES];
+    bit [15:0] bound [BOUNDARIES];
+
+    sgx_stimulus::sorted_table(base, 0, 3000, 3900);
+    for (int k = 0; k < LANES; k++) begin
+      low[k]  = 16'h0000;
+      high[k] = 16'hFFFF;
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      // b0 keeps its reset value of 0, which saves a register write per tile
+      bound[0] = 16'h0000;
+      for (int r = 1; r < BOUNDARIES; r++) bound[r] = base[r] + 16'($urandom_range(400, 0));
+      post_table(t, bound);
+      for (int k = 0; k < LANES; k++) begin
+        if (bound[k] > low[k]) low[k] = bound[k];
+        if (bound[k+1] - 16'd1 < high[k]) high[k] = bound[k+1] - 16'd1;
+      end
+    end
+    reg_wait();
+  endtask
+
+  // stream stops at the capacity
+  task automatic stall_tile(int tile_index, bit [15:0] low [LANES], bit [15:0] high [LANES]);
+    longint start;
+    longint last;
+    int     quiet;
+    int     waited;
+
+    for (int p = 0; p < PORTS; p++) agent[tile_index * PORTS + p].ready_percent = 0;
+    start = beats_sent;
+    for (int b = 0; b < STALL_BEATS + 6; b++) beat_queue.push_back(sgx_stimulus::lane_band_beat(low, high, 0));
+
+    // no transfer for 32 cycles
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 32 && waited < 2000) begin
+      last = beats_sent;
+      core_cycles(1);
+      quiet = (beats_sent == last) ? quiet + 1 : 0;
+      waited++;
+    end
+    if (beats_sent - start != STALL_BEATS) begin
+      fail($sformatf("tile %0d stalled: stream took %0d beats, expected %0d",
+                     tile_index, beats_sent - start, STALL_BEATS));
+    end
+
+    // release, every nonzero delivered
+    for (int p = 0; p < PORTS; p++) agent[tile_index * PORTS + p].ready_percent = 100;
+    waited = 0;
+    while ((beat_queue.size() != 0 || presenting || model.dst_outstanding() != 0) && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (model.dst_outstanding() != 0) begin
+      fail($sformatf("tile %0d released: %0d deliveries missing", tile_index, model.dst_outstanding()));
+    end
+  endtask
+
+  // The valid lanes of a beat lie a fixed spacing apart in one band, with the
+  // lanes between them invalid. Every lane pair is then held once by its lower lane alone.
+  function automatic void crowd_pairs(bit [15:0] low [LANES], bit [15:0] high [LANES]);
+    int band;
+    int beats;
+
+    beats = 0;
+    for (int spacing = 1; spacing < LANES; spacing++) begin
+      for (int first = 0; first < spacing && first + spacing < LANES; first++) begin
+        band = $urandom_range(LANES - 1, 0);
+        beat_queue.push_back(sgx_stimulus::band_beat(sgx_stimulus::spaced_mask(first, spacing),
+                                                     low[band], high[band], $urandom_range(2, 0) == 0, 0));
+        beats++;
+        if (beats % 16 == 0) beat_queue.push_back(sgx_stimulus::end_beat(0));
+      end
+    end
+    beat_queue.push_back(sgx_stimulus::end_beat(0));
+  endfunction
+
+  task automatic test_pressure();
+    bit [15:0] low  [LANES];
+    bit [15:0] high [LANES];
+    bit [15:0] bound_low;
+    bit [15:0] bound_high;
+    int        tile_index;
+    int        band;
+
+    close_tables(low, high);
+    wait_stream_idle();
+
+    // Every PE takes about 200 nonzeros, so large groups keep the gather output short.
+    configure_agents(100, 100, 24, 1'b0);
+
+    // each tile stalled alone
+    for (int t = 0; t < TILES; t++) stall_tile(t, low, high);
+    beat_queue.push_back(sgx_stimulus::end_beat(0));
+
+    // every band on all lanes
+    for (int k = 0; k < LANES; k++) begin
+      beat_queue.push_back(sgx_stimulus::band_beat(16'hFFFF, low[k], high[k], k % 4 == 3, 0));
+    end
+    beat_queue.push_back(sgx_stimulus::end_beat(0));
+
+    // every lane pair on one port
+    crowd_pairs(low, high);
+    drain(6000);
+
+    // again under back-pressure
+    random_agents(40, 60, 4);
+    crowd_pairs(low, high);
+
+    // bands of single tiles
+    for (int b = 0; b < 32; b++) begin
+      tile_index = $urandom_range(TILES - 1, 0);
+      band       = $urandom_range(LANES - 1, 0);
+      bound_low  = model.tile[tile_index].boundary[band];
+      bound_high = model.tile[tile_index].boundary[band+1] - 16'd1;
+      beat_queue.push_back(sgx_stimulus::band_beat(16'($urandom), bound_low, bound_high, $urandom_range(3, 0) == 0, 0));
+      if (b % 16 == 15) beat_queue.push_back(sgx_stimulus::end_beat(0));
+    end
+    drain(12000);
+    expect_counters();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1413,6 +1548,7 @@ module sgx_tb;
       "edges":           test_edges();
       "equal":           test_equal();
       "whole_pass":      test_whole_pass();
+      "pressure":        test_pressure();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
