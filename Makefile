@@ -326,6 +326,26 @@ signoff-scripts-fault: FORCE
 	  || { echo "moved tile: failed for another reason"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Both levels to GDS, the tile first since the top reads its views and its
+# sign-off run's power, then every project script. A failing step does not
+# stop the ones after it, and the target fails at the end.
+.PHONY: signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) LEVEL=$(TILE) final views || status=1; \
+	signoff run signoff/$(TILE).toml -j $(THREADS) --record || status=1; \
+	$(MAKE) LEVEL=$(TOP) final || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) --record || status=1; \
+	for target in signoff-scripts scan-sim xprop ir-alignment; do \
+	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci: ci-layout ci-function
