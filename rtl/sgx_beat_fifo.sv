@@ -19,6 +19,20 @@ module sgx_beat_fifo (
 );
 
   // ==========================================================================
+  // Assertion enable
+  // ==========================================================================
+  // The assertions hold from the first reset on. Until the reset pipeline
+  // above has flushed its power-up state, rst_n can be high over registers
+  // that were never reset. Synthesis removes this register, which has no load.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Control
   // ==========================================================================
 
@@ -76,7 +90,7 @@ module sgx_beat_fifo (
 
   // The top sends a beat only against a credit, so the body never overflows.
   always_ff @(posedge clk) begin
-    if (rst_n && body_write) begin
+    if (reset_seen && rst_n && body_write) begin
       assert (body_count != 3'd4)
       else $error("beat buffer overflow");
     end

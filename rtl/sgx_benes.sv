@@ -20,6 +20,20 @@ module sgx_benes (
   output logic         out_token
 );
 
+  // ==========================================================================
+  // Assertion enable
+  // ==========================================================================
+  // The assertions hold from the first reset on. Until the reset pipeline
+  // above has flushed its power-up state, rst_n can be high over registers
+  // that were never reset. Synthesis removes this register, which has no load.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // element fields, lowest first: rank[2:0], dest[3:0], coord, value
   localparam int FRONT = 31;
 
@@ -68,7 +82,7 @@ module sgx_benes (
         assign front_data[s+1][LOWER]  = exchange ? front_data[s][UPPER] : front_data[s][LOWER];
 
         always_ff @(posedge clk) begin
-          if (rst_n && upper_valid && lower_valid) begin
+          if (reset_seen && rst_n && upper_valid && lower_valid) begin
             assert (upper_target != lower_target)
             else $error("network switch conflict in stage %0d", s + 1);
           end
@@ -161,7 +175,7 @@ module sgx_benes (
         assign back_data[s+1][LOWER]  = exchange ? back_data[s][UPPER] : back_data[s][LOWER];
 
         always_ff @(posedge clk) begin
-          if (rst_n && upper_valid && lower_valid) begin
+          if (reset_seen && rst_n && upper_valid && lower_valid) begin
             assert (upper_target != lower_target)
             else $error("network switch conflict in stage %0d", s + 5);
           end
@@ -182,7 +196,7 @@ module sgx_benes (
     assign out_coord[16*q+:16] = back_data[3][q][18:3];
 
     always_ff @(posedge clk) begin
-      if (rst_n && back_valid[3][q]) begin
+      if (reset_seen && rst_n && back_valid[3][q]) begin
         assert (back_data[3][q][2:0] == 3'(q))
         else $error("network delivered to port %0d by mistake", q);
       end

@@ -28,6 +28,20 @@ module sgx_grant (
   output logic         pass_end_beat
 );
 
+  // ==========================================================================
+  // Assertion enable
+  // ==========================================================================
+  // The assertions hold from the first reset on. Until the reset pipeline
+  // above has flushed its power-up state, rst_n can be high over registers
+  // that were never reset. Synthesis removes this register, which has no load.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [2:0] CREDITS = 3'd5;
 
   logic [15:0]      pending;
@@ -99,7 +113,7 @@ module sgx_grant (
   assign route_ready = ~route_valid | beat_done;
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (beat_clear == ~(|blocked))
       else $error("advance disagrees with the held lanes");
     end
@@ -166,7 +180,7 @@ module sgx_grant (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert (!used || credit_flag[p])
         else $error("port granted without a credit");
         assert (count_next <= CREDITS)

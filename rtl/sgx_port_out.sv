@@ -19,9 +19,23 @@ module sgx_port_out (
   input  logic [15:0]  pe_dst_ready
 );
 
+  // ==========================================================================
+  // Assertion enable
+  // ==========================================================================
+  // The assertions hold from the first reset on. Until the reset pipeline
+  // above has flushed its power-up state, rst_n can be high over registers
+  // that were never reset. Synthesis removes this register, which has no load.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // network output checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (in_valid == in_port)
       else $error("network output differs from the granted ports");
       assert (!in_token || in_port == 16'd0)
@@ -97,7 +111,7 @@ module sgx_port_out (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && body_write) begin
+      if (reset_seen && rst_n && body_write) begin
         assert (body_count != 3'd4)
         else $error("port %0d FIFO overflow", p);
       end
