@@ -56,7 +56,8 @@
       "+test=edges",
       "+test=equal",
       "+test=whole_pass",
-      "+test=pressure +seed=3"
+      "+test=pressure +seed=3",
+      "+test=order"
     ],
     "instance": "dut.g_tile[0].u_tile"
   },

@@ -68,7 +68,8 @@
       "+test=edges",
       "+test=equal",
       "+test=whole_pass",
-      "+test=pressure +seed=3"
+      "+test=pressure +seed=3",
+      "+test=order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -247,6 +247,19 @@ package sgx_bench_pkg;
       return beat;
     endfunction
 
+    // lane i in range[i], or invalid when negative
+    static function beat_t ranged_beat(bit [15:0] bound [BOUNDARIES], int range [LANES], int gap);
+      beat_t beat;
+      beat = empty_beat(gap);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (range[lane] >= 0) begin
+          set_lane(beat, lane, 16'($urandom_range(int'(bound[range[lane]+1]) - 1, int'(bound[range[lane]]))));
+        end
+      end
+      if (beat.valid == 16'h0000) set_lane(beat, 0, bound[0]);
+      return beat;
+    endfunction
+
     // masked lanes in one band
     static function beat_t band_beat(bit [15:0] valid, bit [15:0] low, bit [15:0] high, bit equal, int gap);
       beat_t     beat;

@@ -30,6 +30,8 @@ package sgx_model_pkg;
     bit [7:0]  value;
     bit [15:0] coord;
     longint    stamp;
+    int        lane;
+    bit        serial;
   } dst_entry_t;
 
   // stream beat and leading gap
@@ -98,7 +100,7 @@ package sgx_model_pkg;
       bit        collision;
       bit [15:0] used;
       int        last_port;
-      int        port;
+      int        port [LANES];
       bit [15:0] lane_coord;
 
       end_of_pass  = 1'b0;
@@ -107,17 +109,24 @@ package sgx_model_pkg;
       used         = 16'h0000;
       last_port    = 0;
 
-      // hitting lanes in lane order
+      // destinations of the hitting lanes
       for (int lane = 0; lane < LANES; lane++) begin
         lane_coord = coord[16*lane +: 16];
-        port       = valid[lane] ? destination(lane_coord) : -1;
+        port[lane] = valid[lane] ? destination(lane_coord) : -1;
         if (valid[lane] && lane_coord == END_OF_PASS) end_of_pass = 1'b1;
-        if (port >= 0) begin
-          if (port < last_port) out_of_order = 1'b1;
-          if (used[port]) collision = 1'b1;
-          used[port] = 1'b1;
-          last_port  = port;
-          port_queue[port].push_back('{token: 1'b0, value: value[8*lane +: 8], coord: lane_coord, stamp: stamp});
+        if (port[lane] >= 0) begin
+          if (port[lane] < last_port) out_of_order = 1'b1;
+          if (used[port[lane]]) collision = 1'b1;
+          used[port[lane]] = 1'b1;
+          last_port        = port[lane];
+        end
+      end
+
+      // nonzeros in lane order
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (port[lane] >= 0) begin
+          port_queue[port[lane]].push_back('{token: 1'b0, value: value[8*lane +: 8], coord: coord[16*lane +: 16],
+                                             stamp: stamp, lane: lane, serial: out_of_order});
         end
       end
 
@@ -127,7 +136,8 @@ package sgx_model_pkg;
       // token after the nonzeros
       if (end_of_pass) begin
         for (int p = 0; p < PORTS; p++) begin
-          port_queue[p].push_back('{token: 1'b1, value: 8'h00, coord: END_OF_PASS, stamp: stamp});
+          port_queue[p].push_back('{token: 1'b1, value: 8'h00, coord: END_OF_PASS, stamp: stamp,
+                                    lane: -1, serial: 1'b0});
         end
         pass_count = saturate_increment(pass_count);
       end
@@ -194,17 +204,15 @@ package sgx_model_pkg;
     endfunction
 
     // one delivery against its port
-    function string check_dst(int tile_index, int port, bit [7:0] value, bit [15:0] coord, output longint stamp);
-      dst_entry_t expected;
-      string      message;
-      stamp   = -1;
-      message = "";
+    function string check_dst(int tile_index, int port, bit [7:0] value, bit [15:0] coord, output dst_entry_t expected);
+      string message;
+      expected = '{token: 1'b0, value: 8'h00, coord: 16'h0000, stamp: -1, lane: -1, serial: 1'b0};
+      message  = "";
       if (tile[tile_index].port_queue[port].size() == 0) begin
         message = $sformatf("tile %0d port %0d: unexpected delivery value %02h coord %04h",
                             tile_index, port, value, coord);
       end else begin
         expected = tile[tile_index].port_queue[port].pop_front();
-        stamp    = expected.stamp;
         if (expected.value != value || expected.coord != coord) begin
           message = $sformatf("tile %0d port %0d: expected %s value %02h coord %04h, seen value %02h coord %04h",
                               tile_index, port, expected.token ? "token" : "nonzero",

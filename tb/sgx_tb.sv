@@ -176,6 +176,12 @@ module sgx_tb;
   longint       first_seen [PES];
   longint       latency_max       = 0;
 
+  // last delivery of a serialized beat in each tile
+  bit           serial_check      = 1'b0;
+  longint       serial_stamp [TILES];
+  int           serial_lane  [TILES];
+  longint       serial_cycle [TILES];
+
   // gather rate outside the window
   longint       gather_first_cycle = -1;
   longint       gather_last_cycle  = -1;
@@ -338,22 +344,38 @@ module sgx_tb;
     end
   endfunction
 
+  // A serialized beat is granted one lane per cycle, lowest lane first, so with
+  // every PE ready its nonzeros reach their ports on distinct edges in lane
+  // order. Only a run that keeps every PE ready sets serial_check.
+  function automatic void check_serial(int tile_index, dst_entry_t entry);
+    if (!serial_check || entry.token || !entry.serial) return;
+    if (entry.stamp == serial_stamp[tile_index] &&
+        (entry.lane <= serial_lane[tile_index] || cycle <= serial_cycle[tile_index])) begin
+      fail($sformatf("tile %0d serialized beat out of lane order: lane %0d at edge %0d, then lane %0d at edge %0d",
+                     tile_index, serial_lane[tile_index], serial_cycle[tile_index], entry.lane, cycle));
+    end
+    serial_stamp[tile_index] = entry.stamp;
+    serial_lane[tile_index]  = entry.lane;
+    serial_cycle[tile_index] = cycle;
+  endfunction
+
   function automatic void sample_destinations();
-    bit [7:0]  value;
-    bit [15:0] coord;
-    longint    stamp;
-    string     message;
+    bit [7:0]   value;
+    bit [15:0]  coord;
+    dst_entry_t entry;
+    string      message;
 
     for (int i = 0; i < PES; i++) begin
       if (pe_dst_valid[i] && first_seen[i] < 0) first_seen[i] = cycle;
       if (pe_dst_valid[i] && pe_dst_ready[i]) begin
         value   = pe_dst_value[8*i +: 8];
         coord   = pe_dst_coord[16*i +: 16];
-        message = model.check_dst(i / PORTS, i % PORTS, value, coord, stamp);
+        message = model.check_dst(i / PORTS, i % PORTS, value, coord, entry);
         if (message != "") fail(message);
-        else if (coord != END_OF_PASS && first_seen[i] - 1 - stamp > latency_max) begin
-          latency_max = first_seen[i] - 1 - stamp;
+        else if (coord != END_OF_PASS && first_seen[i] - 1 - entry.stamp > latency_max) begin
+          latency_max = first_seen[i] - 1 - entry.stamp;
         end
+        if (message == "") check_serial(i / PORTS, entry);
         agent[i].take(value, coord);
         checked_dst++;
         first_seen[i] = -1;
@@ -1513,6 +1535,80 @@ module sgx_tb;
   endtask
 
   // ==========================================================================
+  // Run: beats out of coordinate order
+  // ==========================================================================
+
+  // Lane pairs that straddle one boundary set one compare flag apart, so each
+  // flag and each lane pair is seen alone by the order check.
+  function automatic void straddle_pairs(bit [15:0] bound [BOUNDARIES]);
+    int range [LANES];
+    int lower;
+
+    for (int k = 1; k < PORTS; k++) begin
+      for (int upper = 1; upper < LANES; upper++) begin
+
+        // falling across boundary k
+        for (lower = 0; lower < upper; lower++) begin
+          for (int lane = 0; lane < LANES; lane++) range[lane] = -1;
+          range[lower] = k;
+          range[upper] = k - 1;
+          beat_queue.push_back(sgx_stimulus::ranged_beat(bound, range, 0));
+        end
+
+        // rising across boundary k
+        for (int lane = 0; lane < LANES; lane++) range[lane] = -1;
+        lower        = $urandom_range(upper - 1, 0);
+        range[lower] = k - 1;
+        range[upper] = k;
+        beat_queue.push_back(sgx_stimulus::ranged_beat(bound, range, 0));
+      end
+      beat_queue.push_back(sgx_stimulus::end_beat(0));
+    end
+  endfunction
+
+  // destinations falling from each lowest lane
+  function automatic void falling_beats(bit [15:0] bound [BOUNDARIES]);
+    int range [LANES];
+    for (int lowest = 0; lowest < LANES - 1; lowest++) begin
+      for (int lane = 0; lane < LANES; lane++) range[lane] = (lane < lowest) ? -1 : LANES - 1 - lane;
+      beat_queue.push_back(sgx_stimulus::ranged_beat(bound, range, 0));
+    end
+    beat_queue.push_back(sgx_stimulus::end_beat(0));
+  endfunction
+
+  // shuffled ranges, some lanes repeated or invalid
+  function automatic void shuffled_beats(bit [15:0] bound [BOUNDARIES], int beats);
+    int range [LANES];
+    for (int b = 0; b < beats; b++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        range[lane] = ($urandom_range(3, 0) == 0) ? -1 : $urandom_range(LANES - 1, 0);
+      end
+      beat_queue.push_back(sgx_stimulus::ranged_beat(bound, range, 0));
+      if (b % 16 == 15) beat_queue.push_back(sgx_stimulus::end_beat(0));
+    end
+    beat_queue.push_back(sgx_stimulus::end_beat(0));
+  endfunction
+
+  task automatic test_order();
+    bit [15:0] bound [BOUNDARIES];
+
+    // sixteen equal ranges in every tile
+    for (int k = 0; k < BOUNDARIES; k++) bound[k] = 16'h0400 + 16'(k * 16'h0F00);
+    for (int t = 0; t < TILES; t++) post_table(t, bound);
+    reg_wait();
+    wait_stream_idle();
+
+    configure_agents(100, 100, 16, 1'b0);
+    serial_check = 1'b1;
+    straddle_pairs(bound);
+    falling_beats(bound);
+    shuffled_beats(bound, 48);
+    drain(20000);
+    serial_check = 1'b0;
+    expect_counters();
+  endtask
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1523,6 +1619,11 @@ module sgx_tb;
       port_busy[i]  = 0;
     end
     for (int lane = 0; lane < LANES; lane++) lane_busy[lane] = 0;
+    for (int k = 0; k < TILES; k++) begin
+      serial_stamp[k] = -1;
+      serial_lane[k]  = -1;
+      serial_cycle[k] = -1;
+    end
 
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -1549,6 +1650,7 @@ module sgx_tb;
       "equal":           test_equal();
       "whole_pass":      test_whole_pass();
       "pressure":        test_pressure();
+      "order":           test_order();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
