@@ -25,15 +25,26 @@ define_pdn_grid -name core -voltage_domains CORE
 # 1.0 um to their neighbours (the kit's rule for wide metal), so a pitch of
 # 5.2 um gives each rail 31% of both layers, the share that the worst bump
 # alignment calls for.
+
 set strip_middle [expr {$strip_y + $strip_rows * $row_height / 2}]
 set m6_pair      [expr {0.288 + 1.512 + 0.288}]
 set m6_offset    [expr {fmod($strip_middle - $m6_pair / 2 - $core_margin_y, 10.8)}]
+
+# Sign-off takes each tile's whole current in at the tile's centre column,
+# one point on each of its M6 straps, and the grant logic sits there too.
+# The M7 pitch is a twelfth of the tile pitch, so that every tile has a VDD
+# and VSS pair of M7 straps at the kit's least spacing astride its centre.
+set m7_width     0.544
+set m7_spacing   0.072
+set m7_pitch     [expr {$tile_pitch / 12}]
+set tile_centre  [expr {$tile_x0 + $tile_width / 2}]
+set m7_offset    [expr {fmod($tile_centre - ($m7_spacing + $m7_width) / 2 - $core_margin_x, $m7_pitch)}]
 
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 add_pdn_stripe -layer M5 -width 0.120 -spacing 5.280 -pitch 10.80 -offset 2.700
 add_pdn_stripe -layer M6 -width 0.288 -spacing 1.512 -pitch 10.80 -offset $m6_offset
-add_pdn_stripe -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 5.400
+add_pdn_stripe -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -layer M8 -width 1.600 -spacing 1.000 -pitch 5.200 -offset 1.000
 add_pdn_stripe -layer M9 -width 1.600 -spacing 1.000 -pitch 5.200 -offset 1.000
 
