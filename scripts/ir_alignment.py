@@ -71,23 +71,31 @@ def drop_figures(report_path):
     return {name: value for name, value in figures.items() if name.startswith("ir_drop")}
 
 
-results = []
+# The maps run side by side, each on its own share of the threads.
+share   = max(1, args.threads // len(runs))
+started = []
 for label, path in runs:
     out = os.path.join(args.out, label)
     command = ["signoff", "run", args.config, "--only", "power,ir", "--out", out,
-               "-D", f"bump_map={path}", "-j", str(args.threads)]
+               "-D", f"bump_map={path}", "-j", str(share)]
     print(" ".join(command), flush=True)
-    run = subprocess.run(command, capture_output=True, text=True)
-    with open(os.path.join(args.work, f"{label}.log"), "w") as log:
-        log.write(run.stdout + run.stderr)
-    verdict = (run.stdout.strip().splitlines() or ["no output"])[-1]
+    log = open(os.path.join(args.work, f"{label}.log"), "w")
+    started.append((label, out, log, subprocess.Popen(command, stdout=log,
+                                                      stderr=subprocess.STDOUT, text=True)))
+
+results = []
+for label, out, log, process in started:
+    returncode = process.wait()
+    log.close()
+    with open(os.path.join(args.work, f"{label}.log")) as stream:
+        verdict = (stream.read().strip().splitlines() or ["no output"])[-1]
 
     report  = os.path.join(out, "report.json")
     figures = drop_figures(report) if os.path.exists(report) else {}
     drop    = figures.get("ir_drop_pct")
     failure = None
-    if run.returncode != 0:
-        failure = f"run exit {run.returncode}: {verdict}"
+    if returncode != 0:
+        failure = f"run exit {returncode}: {verdict}"
     elif drop is None:
         failure = "no ir_drop_pct figure"
     elif drop > limit:
