@@ -507,15 +507,24 @@ has the following outcome:
 * The activation bus is not affected (Section 6).
 * Register accesses follow Section 7.4.
 
+A reset held low for two cycles can be sampled low at a single edge, when A
+falls one edge later and R does not. R is then A+1, every core register takes
+its reset at edge A+5 alone, and the outcome is the same as for a longer reset.
+
 The PEs must be reset with the same ``rst_n``, because the tokens and markers
 held in the block are discarded.
 
-In the first cycle after ``rst_n`` rises a beat offered on the stream is taken
-at the first edge at which ``stream_ready`` is high, R+5 at the earliest. With
-the tables at 0 no nonzero hits, so no nonzero is delivered until the tables
-are loaded. An end-of-pass beat still delivers its token to every PE. A result
-or marker offered by a PE is taken at edge R+5 at the earliest. A register
-request raised in that cycle is served once, after the core reset.
+The reset reaches the core four edges after it is sampled, so a transfer at
+an edge up to A+4 is taken and then discarded at A+5, even when ``rst_n`` has
+already risen. This happens to a transfer in the first cycle after ``rst_n``
+rises when ``rst_n`` was sampled low at fewer than four edges. After a longer
+reset, a beat offered on the stream in that cycle is taken at the first edge
+at which ``stream_ready`` is high, R+5 at the earliest, and a result or marker
+offered by a PE is taken at edge R+5 at the earliest. With the tables at 0 no
+nonzero hits, so no nonzero is delivered until the tables are loaded. An
+end-of-pass beat still delivers its token to every PE. A register request
+raised in the first cycle after ``rst_n`` rises is served once, after the core
+reset.
 
 9 Scan
 ======

@@ -125,10 +125,10 @@ module sgx_tb;
   int           withdraw_percent     = 0;
   bit           act_invert           = 1'b0;
 
-  // Sample A is the first edge that sees rst_n low, sample R the first that sees it high again.
-  int           core_low_samples  = 0;
-  int           core_high_samples = 0;
-  int           core_last_low     = 0;
+  // rst_n at the last eight edges, bit 0 at this one. Edge A is the first edge that
+  // sees rst_n low, edge R the first that sees it high again.
+  bit [7:0]     core_samples      = 8'hFF;
+  bit           core_started      = 1'b0;
   longint       core_rise_cycle   = -1;
   realtime      core_rise_time    = 0.0;
   longint       first_ready_cycle = -1;
@@ -241,26 +241,21 @@ module sgx_tb;
   // Core clock: sampling at the rising edge
   // ==========================================================================
 
-  // reset window of the outputs
+  // Edges A+5 to R+4 sample the outputs of logic in reset, and the core
+  // registers take their reset at the same edges.
   function automatic bit core_in_reset();
-    if (core_low_samples >= 6) return 1'b1;
-    return core_high_samples >= 1 && core_high_samples <= 5 && core_last_low >= 6;
+    return !core_samples[5];
   endfunction
 
   function automatic void sample_reset();
-    if (!rst_n) begin
-      core_low_samples++;
-      core_high_samples = 0;
-    end else begin
-      if (core_high_samples == 0) begin
-        core_last_low     = core_low_samples;
-        core_rise_cycle   = cycle;
-        core_rise_time    = $realtime;
-        first_ready_cycle = -1;
-        first_beat_cycle  = -1;
-      end
-      core_low_samples = 0;
-      core_high_samples++;
+    core_samples = {core_samples[6:0], rst_n};
+
+    // edge R
+    if (core_samples[1:0] == 2'b01) begin
+      core_rise_cycle   = cycle;
+      core_rise_time    = $realtime;
+      first_ready_cycle = -1;
+      first_beat_cycle  = -1;
     end
 
     // outputs of logic in reset
@@ -272,7 +267,7 @@ module sgx_tb;
     end
 
     // ready again after edge R+4
-    if (core_high_samples == 6 && core_last_low >= 6) begin
+    if (core_samples[6:5] == 2'b01) begin
       if (!stream_ready)         fail("stream_ready low after edge R+4");
       if (pe_ret_ready != '1)    fail($sformatf("pe_ret_ready %032h after edge R+4", pe_ret_ready));
     end
@@ -433,21 +428,24 @@ module sgx_tb;
     sample_reset();
     sample_activation();
 
-    // core reset restarts everything
-    if (!rst_n) begin
-      model.reset();
-      for (int i = 0; i < PES; i++) first_seen[i] = -1;
-    end else begin
+    // Outputs are judged from the first reset edge on. Transfers up to edge A+4
+    // are taken normally, and the reset at edge A+5 discards them.
+    if (core_in_reset()) core_started = 1'b1;
+    if (core_started) begin
       if (!core_in_reset()) sample_held();
       sample_stream();
       sample_destinations();
       sample_returns();
       sample_gather();
-      if (window_open) window_cycles++;
-      if (window_open && beats_sent == window_end_beat) begin
-        window_open   = 1'b0;
-        window_end_ns = $realtime;
-      end
+    end
+    if (core_in_reset()) begin
+      model.reset();
+      for (int i = 0; i < PES; i++) first_seen[i] = -1;
+    end
+    if (window_open) window_cycles++;
+    if (window_open && beats_sent == window_end_beat) begin
+      window_open   = 1'b0;
+      window_end_ns = $realtime;
     end
 
     held_dst_valid    = pe_dst_valid;
@@ -492,10 +490,16 @@ module sgx_tb;
     end
   endfunction
 
+  // The PEs are reset while rst_n is low and again at the block's reset edges,
+  // so they keep nothing that the block discards at edge A+5.
   function automatic void drive_agents();
     for (int i = 0; i < PES; i++) begin
-      if (!rst_n) agent[i].reset();
-      else agent[i].update();
+      if (!rst_n) begin
+        agent[i].reset();
+      end else begin
+        agent[i].update();
+        if (core_in_reset()) agent[i].reset();
+      end
       pe_dst_ready[i]          = agent[i].dst_ready;
       pe_ret_valid[i]          = agent[i].ret_valid;
       pe_ret_psum[16*i +: 16]  = agent[i].ret_psum;
@@ -898,9 +902,42 @@ module sgx_tb;
   // Run: core reset alone in mid-traffic
   // ==========================================================================
 
+  // stream taking a beat at eight edges in a row
+  task automatic wait_full_rate();
+    int     streak;
+    int     waited;
+    longint last;
+
+    streak = 0;
+    waited = 0;
+    while (streak < 8 && waited < 200) begin
+      last = beats_sent;
+      core_cycles(1);
+      streak = (beats_sent != last) ? streak + 1 : 0;
+      waited++;
+    end
+    if (streak < 8) fail("stream not at one beat per cycle before a one-edge core reset");
+  endtask
+
+  // rst_n is low across edge A and no falling edge, so the synchronizer samples
+  // it low once while the stream keeps running. This stands for a two-cycle
+  // reset whose fall the synchronizer takes one edge late.
+  task automatic core_reset_one_edge();
+    @(negedge clk);
+    #(clock_low_ns / 2);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(clock_high_ns / 2);
+    rst_n = 1'b1;
+  endtask
+
   task automatic test_core_reset();
     bit [15:0] bound [BOUNDARIES];
     bit [15:0] data;
+    bit [15:0] low  [LANES];
+    bit [15:0] high [LANES];
+    bit        busy;
+    int        acks;
 
     random_tables(-1, 8'b0101_0010);
     wait_stream_idle();
@@ -944,6 +981,51 @@ module sgx_tb;
       reg_post(1'b0, tile_address(k, $urandom_range(15, 0)), 16'h0000, 1'b1);
     end
     reg_wait();
+
+    // tile 0 backed up, then one beat per cycle
+    sgx_stimulus::sorted_table(bound, 0, 2048, 3800);
+    post_table(0, bound);
+    reg_wait();
+    wait_stream_idle();
+    configure_agents(100, 100, 16, 1'b0);
+    for (int p = 0; p < PORTS; p++) agent[p].ready_percent = 0;
+    for (int b = 0; b < 80; b++) beat_queue.push_back(sgx_stimulus::range_beat(bound, b % 20 == 19, 0));
+    core_cycles(40);
+    for (int p = 0; p < PORTS; p++) agent[p].ready_percent = 100;
+    wait_full_rate();
+    core_reset_one_edge();
+
+    // again with the tables cleared, every beat retired
+    wait_full_rate();
+    core_reset_one_edge();
+
+    // first access, beats still queued
+    fork
+      begin
+        @(negedge reg_clk);
+        acks = reg_ack_count;
+        reg_raise(1'b0, tile_address(0, 5), 16'h0000);
+        reg_complete("first access after a one-edge core reset", data);
+        if (data !== 16'h0000) fail($sformatf("boundary 5 of tile 0 reads %04h after a one-edge core reset", data));
+        if (reg_ack_count != acks + 1) fail("first access after a one-edge core reset not acknowledged once");
+      end
+      drain(4000);
+    join
+
+    // Every credit is back, so the stream is idle and the row takes exactly
+    // the stall capacity of tile 0.
+    reg_status(busy);
+    if (busy) fail("stream busy bit set after a one-edge core reset");
+    post_table(0, bound);
+    reg_wait();
+    for (int k = 0; k < LANES; k++) begin
+      low[k]  = bound[k];
+      high[k] = bound[k+1] - 16'd1;
+    end
+    stall_tile(0, low, high);
+    beat_queue.push_back(sgx_stimulus::end_beat(0));
+    drain(6000);
+    expect_counters();
 
     // traffic again on two tiles
     sgx_stimulus::sorted_table(bound, 0, 1000, 4000);
