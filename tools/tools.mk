@@ -136,19 +136,19 @@ simulate = printf '%s\n' $(2) > $(3:.log=.f) && \
   > $(3) 2>&1 && grep -q '^$(4)' $(3)
 
 # ----------------------------------------------------------------------------
-# Flat timing: $(call flat_timing,OUT_DIR,SDC_DIR,MODES,CORNERS)
+# Flat timing: $(call flat_timing,OUT_DIR,SDC_DIR,MODES,CORNERS[,BUILD_DIR])
 # ----------------------------------------------------------------------------
 # The top with its eight tiles in the router, one session a mode and corner.
 # Until the top is routed, a first session estimates its wires from its last
 # placed stage. A session passes only when it printed its pass line.
 flat_timing = mkdir -p $(1) && \
-  FLAT_BUILD=$(BUILD) FLAT_OUT=$(1) \
+  FLAT_BUILD=$(or $(5),$(BUILD)) FLAT_OUT=$(1) \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/top_parasitics.tcl \
   > $(1)/top_parasitics.log 2>&1 || { tail -5 $(1)/top_parasitics.log; exit 1; }; \
   tail -1 $(1)/top_parasitics.log; status=0; \
   for mode in $(3); do for corner in $(4); do \
     log=$(1)/$${mode}_$${corner}.log; \
-    FLAT_BUILD=$(BUILD) FLAT_OUT=$(1) FLAT_SDC_DIR=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+    FLAT_BUILD=$(or $(5),$(BUILD)) FLAT_OUT=$(1) FLAT_SDC_DIR=$(2) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
     $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
     grep '^NOTE\|^FLAT\|^PATH' $$log; \
     grep -q "^FLAT TIMING PASS $$mode $$corner" $$log || { grep -q '^FLAT TIMING FAIL' $$log || tail -5 $$log; status=1; }; \
