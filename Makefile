@@ -298,8 +298,9 @@ signoff-scripts: flat-timing level-figures
 	$(MAKE) LEVEL=$(TOP) floorplan-check
 
 # Copies of the inputs with one fault each, which each script must find: the
-# core clock tightened to 600 ps, the tile's buffers and inverters swapped
-# to SLVT, and the last tile moved 3 um east.
+# core clock tightened to 600 ps, the tile's parasitics without the first
+# net, the tile's buffers and inverters swapped to SLVT, and the last tile
+# moved 3 um east.
 signoff-scripts-fault: FORCE
 	@rm -rf $(FAULT_DIR); mkdir -p $(FAULT_DIR)/constraints; \
 	sed 's/-period 937 /-period 600 /' constraints/$(TOP)_func.sdc > $(FAULT_DIR)/constraints/$(TOP)_func.sdc; \
@@ -309,6 +310,16 @@ signoff-scripts-fault: FORCE
 	grep '^FLAT TIMING FAIL' $(FAULT_DIR)/flat_timing.log; \
 	grep -q '^FLAT TIMING FAIL func ss: setup slack -[1-9][0-9][0-9]\.' $(FAULT_DIR)/flat_timing.log \
 	  || { echo "tightened clock: failed for another reason"; exit 1; }; \
+	mkdir -p $(FAULT_DIR)/build/$(TILE); \
+	ln -s $(abspath $(BUILD))/$(TOP) $(FAULT_DIR)/build/$(TOP); \
+	ln -s $(abspath $(BUILD))/$(TILE)/final.v $(FAULT_DIR)/build/$(TILE)/final.v; \
+	awk '/^\*D_NET/ && !dropped { skip = 1 } !skip { print } /^\*END/ && skip { skip = 0; dropped = 1 }' \
+	  $(BUILD)/$(TILE)/final.spef > $(FAULT_DIR)/build/$(TILE)/final.spef; \
+	if ( $(call flat_timing,$(FAULT_DIR)/flat_timing_spef,constraints,func,ss,$(FAULT_DIR)/build) ) \
+	  > $(FAULT_DIR)/flat_timing_spef.log 2>&1; then echo "missing net: not found"; exit 1; fi; \
+	grep '^FLAT TIMING FAIL' $(FAULT_DIR)/flat_timing_spef.log; \
+	grep -q '^FLAT TIMING FAIL func ss: [1-9][0-9]* loaded drivers without parasitics' \
+	  $(FAULT_DIR)/flat_timing_spef.log || { echo "missing net: failed for another reason"; exit 1; }; \
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ ((BUF|HB|INV)[A-Za-z0-9]*_ASAP7_75t)_L / \1_SL /' \
 	  $(call final_def,$(TILE)) > $(FAULT_DIR)/$(TILE)_slvt.def; \
 	if ( $(call level_figures,$(TILE),ss,$(FAULT_DIR)/figures,$(FAULT_DIR)/$(TILE)_slvt.def) ) \

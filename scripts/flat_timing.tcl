@@ -85,15 +85,39 @@ foreach instance $tiles {
   read_spef -path [get_full_name $instance] $tile_spef
 }
 
+# A driver whose net has no load has no wire, so neither SPEF holds it. Such
+# drivers (an unused carry output of a full adder) are listed, not failed.
 redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [redirect_string_end]
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially} $annotation -> partial]} {
   fail "parasitic annotation report unreadable"
 }
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "parasitic annotation report names an unknown pin $name"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads {}
+  if {$net ne ""} {
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                 [get_ports -quiet -of_objects $net]]
+  }
+  if {[llength $loads] == 0} {
+    puts "NOTE driver without load and without parasitics: $name"
+    incr unloaded
+  }
+}
+set unannotated [expr {$unannotated - $unloaded}]
 if {$unannotated > 0 || $partial > 0} {
-  fail "$unannotated drivers without parasitics and $partial in part"
+  fail "$unannotated loaded drivers without parasitics and $partial in part"
 }
 
 # ----------------------------------------------------------------------------
