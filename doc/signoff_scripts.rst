@@ -32,7 +32,8 @@ Script                            Make target                 Reads
 and the floorplan check of the top. The tile's floorplan check also runs in
 continuous integration. ``make signoff-scripts-fault`` runs each script on a
 faulty copy of its input and passes only when each script fails for that
-fault.
+fault: the core clock tightened to 600 ps, the tile's SPEF without its first
+net, the tile's buffers swapped to SLVT and the last tile moved 3 um east.
 
 2 Targets
 =========
@@ -75,8 +76,10 @@ two results per cycle
 The top's final netlist and the tile's are linked as one design with the
 eight tile instances kept in the hierarchy. The top's SPEF is read for the
 top, and the tile's SPEF once under each ``g_tile[k].u_tile``. Both come from
-the flow's extraction of each level's final database. Every driver must
-carry parasitics. The top's SDC of the mode is read with the clocks
+the flow's extraction of each level's final database. Every driver that has
+a load must carry parasitics. A driver without a load has no wire, so no SPEF
+holds it, and the session lists it (one unused full-adder carry output in
+each tile). The top's SDC of the mode is read with the clocks
 propagated, so port budgets count from the mean arrival at all registers of
 the flat design, tile registers included.
 

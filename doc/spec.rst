@@ -93,6 +93,11 @@ The size parameter is ``MERGE_DEPTH``, the depth of every merge node input
 buffer (Section 10). The top instantiates the tile without a parameter
 override.
 
+The RTL is frozen at commit 18c395b, the last change to ``rtl/``, which
+enabled the tile's assertions only after the first reset. From then on an
+RTL change needs a reason from a report, a review or a failing test, and
+coverage runs in the continuous integration.
+
 3 Clocks, modes and resets
 ==========================
 
@@ -425,6 +430,15 @@ has not yet taken the token of the pass it is receiving never holds
 document states the rule in its Section 4, and the Salvia-SGX Design Review
 works a case through it in its Section 3.
 
+The credit loops, the grant, the token and the return path have been
+model-checked at the smallest sizes at which their requests collide, and no
+fault was found. The models keep every FIFO within its entries, grant every
+hitting lane exactly once in lane order and always drain. A PE that returns
+during its pass and waits on ``pe_ret_ready`` deadlocks the row, which
+confirms the rule above. The Salvia-SGX Model Checking document gives the
+models in its Sections 2 and 3 and the choices made in writing them in its
+Section 4.
+
 10 Merge trees
 ==============
 
@@ -588,11 +602,12 @@ crossbar is bound by its wiring. The estimate starts from 7,000 scan flops at
 4,800 um\ :sup:`2` of cells. At 52% the core is about 9,200 um\ :sup:`2`, which
 at 3:2 is about 117 x 78 um.
 
-.. note::
-
-   The tile outline is set by the run record of the trial synthesis. Until
-   that run, 117 x 78 um is an estimate, and the top dimensions below follow
-   it.
+The trial synthesis gave about 5,200 um\ :sup:`2` of cells with scan, so the
+outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
+core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
+floorplan. The clock tree and the hold repair bring the routed tile to
+58.4%. These are the frozen outline's figures, measured by the tile's whole
+sign-off in run tile-14-signoff (Runs, Section 1).
 
 The forward path runs from south to north in bands. The beat FIFO and route
 setup lie along the south edge under the ``bcast_*`` pins, followed by the
@@ -627,13 +642,16 @@ of 117 um that sixteenth is 7.3 um wide and offers about 200 M3 tracks at
 14.2 Top
 --------
 
-The top is about 1,016 x 129 um. From south to north it holds the spine, the
-row of tiles and a port strip. Eight tiles 117 um wide at a pitch of 127 um
-leave plain channels of 10 um, the most that the requirements allow, and 5 um
-at each end, so the width is 8 x 117 + 7 x 10 + 2 x 5 = 1,016 um. Tile k sits
-at x = 5 + 127k um. The height is the spine's 45.9 um, the tile's 78 um and
-the strip's 4.86 um, 128.8 um in all. A wider tile widens the top by eight
-times the increase.
+The top was planned at about 1,016 x 129 um, from a tile of 117 x 78 um.
+From south to north it holds the spine, the row of tiles and a port strip.
+Eight tiles at a pitch of the tile width plus a channel of at most 10 um, the
+most that the requirements allow, and about 5 um at each end set the width.
+With the frozen tile, positions on the 0.432 um site step give a pitch of
+134.352 um, channels of 9.936 um and tile k at x = 5.184 + 134.352k um. The
+die is 1,075.248 x 136.080 um (146,320 um\ :sup:`2`): the spine's 47.52 um,
+the tile band, one spare row and the strip's 16 rows (4.32 um). Run
+top-06-signoff (Runs, Section 1) measured these figures, with 60.9% of the
+core covered by the tiles and the top's own cells.
 
 The spine height is set by its busiest cut, between a quarter point and the
 centre, which about 865 horizontal wires cross: 400 of the broadcast, 257 of
@@ -655,7 +673,7 @@ east edges, so each end span of about 200 um fits the 394 ps left after the
 port budget, and the end spans run on M6. The middle span between the stages
 is about 616 um long and has a full cycle.
 
-The port strip is 18 rows (4.86 um) along the north edge. It holds the 7,680
+The port strip is 16 rows (4.32 um) along the north edge. It holds the 7,680
 PE port buffers, each under its top pin and over its tile pin. The top routes
 on M1 to M7.
 
@@ -689,13 +707,22 @@ and M8 and M9 straps under the bumps. Hot spots over the network and where
 clock buffers crowd the flop rows are cleared with straps, vias and spread
 clock buffers, never at the cost of timing.
 
+The top's M7 straps come in VDD and VSS pairs of 0.544 um at the least
+spacing of 0.072 um, on a pitch of 11.196 um, a twelfth of the tile pitch.
+Every tile therefore has one pair astride its centre, where the grant logic
+sits and where the sign-off's drop analysis feeds in the tile's current, one
+point on each M6 pin strap. With the former 10.8 um pitch up to 2.2 um of
+M6 lay between such a point and its M7 strap, and the top read 1.70% (VDD)
+and 1.78% (VSS). The run record of the top's first whole sign-off gives the
+figures before and after.
+
 The sign-off run feeds the top at the bump points of a nominal bump map. The
 bumps of one rail repeat every 100 um along a row, and tile k starts at
-5 + 127k um, so the eight tiles see the map at x offsets of 5, 13, 32, 40, 59,
-67, 86 and 94 um, with gaps of up to 19 um. The project's IR script repeats
-the top's drop check for the map moved by 12.5, 25 and 37.5 um in y, which
-covers the 50 um row pitch in quarter steps, and by 12.5 um in x, which brings
-the largest gap between sampled x offsets down to 8 um. The tile must hold its
+5.184 + 134.352k um, so the eight tiles see the map at x offsets of 5, 8, 11,
+40, 43, 46, 74 and 77 um, with gaps of up to 28 um. The project's IR script
+repeats the top's drop check for the map moved by 12.5, 25 and 37.5 um in y,
+which covers the 50 um row pitch in quarter steps, and by 12.5 um in x, which
+brings the largest gap between sampled x offsets down to 16 um. The tile must hold its
 0.8% at the worst of these alignments. The run records of these alignment runs
 give the drops.
 

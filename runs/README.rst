@@ -41,10 +41,25 @@ tile-08-signoff         2026-12-22  5bf3c4a + t  tile    sign-off     +59.7   0 
 tile-09-partial         2026-12-22  5bf3c4a + t  tile    tests, ir    -       -       -      -            -     -       -
 tile-10-signoff         2026-12-22  5bf3c4a + t  tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
 tile-11-partial         2026-12-22  5bf3c4a + t  tile    mutants      -       -       -      -            -     -       -
+tile-12-signoff         2026-12-22  6974e84 + t  tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+top-03-signoff          2026-12-22  6974e84      top     sign-off     +9.6    0       +1.4   -            0     5,172   43,148
+top-04 A                2026-12-22  1547a02 + t  top     final        +11.2   0       +6.4   -            0     -       42,923
+top-04 B                2026-12-22  1547a02 + t  top     power, ir    +17.5   0       -1.8   -            0     -       -
+top-04 C                2026-12-22  1547a02 + t  top     final        +12.7   0       -2.0   -            0     -       43,493
+top-04 D                2026-12-22  1547a02 + t  top     slack        +11.9   0       +7.2   -            0     -       47,170
+top-04 E                2026-12-22  1547a02 + t  top     final        +12.7   0       +7.3   -            0     -       46,624
+top-04 F                2026-12-22  1547a02 + t  top     slack        +12.2   0       +6.2   -            0     -       46,223
+tile-13-signoff         2026-12-22  83db9a4      tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+top-05-signoff          2026-12-22  83db9a4      top     sign-off     +12.2   0       +6.2   -            0     5,338   46,215
+tile-14-signoff         2026-12-22  23d5f09      tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+top-06-signoff          2026-12-22  23d5f09      top     sign-off     +12.2   0       +6.2   -            0     5,338   46,215
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
 day, which held the flow scripts named in each record, and ``b460cf2 + t``
-and ``5bf3c4a + t`` are those commits with the working tree. The tile's
+and ``5bf3c4a + t`` are those commits with the working tree. In
+``6974e84 + t`` the working tree held the bench's order run half written, and
+in ``1547a02 + t`` the grid and hold repair changes of the top-03 record,
+which were built in a side folder. The tile's
 overflow is that of its first global route, which its later passes brought
 to 0 on every layer.

@@ -4,13 +4,17 @@ Salvia-SGX is the scatter-gather multicast crossbar of one compute cluster of a
 sparse inference accelerator, in ASAP7 at 1.067 GHz. It takes 16 compressed
 nonzeros per cycle from the stream buffer, multicasts each to at most one PE in
 each of eight PE groups, and merges the results of the 128 PEs into one sorted
-stream of two results per cycle. The tile `sgx_tile` (about 31,000 cells) is
-placed eight times under the top `sgx_top`, whose spine carries the broadcast,
-the merge tree, the register port and two stages of the 256-bit activation bus.
+stream of two results per cycle. The tile `sgx_tile` (30,752 cells synthesized,
+37,410 placed) is placed eight times under the top `sgx_top`, whose spine
+carries the broadcast, the merge tree, the register port and two stages of the
+256-bit activation bus.
 
 ![Tile layout](runs/img/sgx_tile.png)
 
-The design is **not signed off**. The RTL is not frozen.
+Both levels give SIGNOFF PASS from one `make signoff` in a clean clone (runs
+tile-14-signoff and top-06-signoff), and the project's own checks pass. The
+RTL is frozen at commit 18c395b: from then on an RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -18,32 +22,62 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, func | >= 0 | +59.7 ps | tile-10-signoff |
-| Tile hold, worst corner | >= 0 | +9.0 ps (FF) | tile-10-signoff |
-| Tile static IR drop at virus power | 0.8% | 0.35% VDD, 0.29% VSS | tile-10-signoff |
-| Tile whole sign-off | SIGNOFF PASS | every check passed in tile-10 but the mutant bar (25 of 30); with the current bench 27 of 30 caught in tile-11 (bar 85%) | tile-10-signoff, tile-11-partial |
-| Top setup / hold at SS | >= 0 | +20.0 ps / +4.6 ps (partial sign-off) | top-02 G |
-| Top static IR drop, five bump alignments | 1.6% | 1.78% to 1.80% (miss) | IR alignment runs |
-| SLVT share | <= 25% | tile 0.4%, top 2.1% | checks-02-flat-timing |
-| Tile outline | 3:2 at 52% | core 123.552 x 82.350 um, 51.9% planned, 58.4% final | tile-10-signoff |
-| Channels between tiles | <= 10 um | 9.936 um | checks-02-flat-timing |
+| Tile setup at SS, both modes | >= 0 | +59.7 ps | tile-14-signoff |
+| Tile hold at SS and FF | >= 0 | +9.0 ps (FF) | tile-14-signoff |
+| Top setup at SS, both modes | >= 0 | +12.2 ps | top-06-signoff |
+| Top hold at SS and FF | >= 0 | +6.2 ps (FF) | top-06-signoff |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +21.95 ps, hold +6.51 ps (func SS) | make signoff, flat timing |
+| Tile static IR drop at virus power | 0.8% per rail | 0.35% | tile-14-signoff |
+| Top static IR drop, nominal bump map | 1.6% per rail | 0.88% | top-06-signoff |
+| Top static IR drop, five bump alignments | 1.6% per rail | 0.85% to 0.94% | make signoff, IR alignment |
+| Total, at 1.25 times the virus power | 3% per rail | (0.35% + 0.94%) x 1.25 = 1.6% | both levels |
+| SLVT share | <= 25% | tile 0.47%, top 2.51% | make signoff, level figures |
+| Tile outline | 3:2 at 52% | die 124.416 x 83.430 um, core 123.552 x 82.350 um, 51.9% at floorplan, 58.4% routed | tile-14-signoff |
+| Top outline | tiles in a row over the spine | die 1,075.248 x 136.080 um, 61.0% of the core covered | top-06-signoff |
+| Channels between tiles | <= 10 um | 9.936 um | make signoff, floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Scan chains | 8 per tile, 72 at the top | all shift clean | checks-01-scan-xprop |
+| Coverage of lines and branches | >= 90% | 100% and 100% | top-06-signoff |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-14, top-06 |
+| Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | make signoff, scan shift |
+
+The placed total is 8 x 37,410 + 46,215 = 345,495 cells against a plan of
+about 240,000. The tile synthesized to 30,752 cells against an estimate of
+28,000, and hold repair adds 2,865 delay cells in each tile and about 11,000 in
+the top, on the PE return inputs, whose minimum delay of 0 counts from the
+mean clock arrival of the top's port registers.
 
 ## Building and testing
 
 Tools needed: the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, the ASAP7 platform, Verilator, KLayout, and the installed
 sign-off command `signoff`, which judges the design. Make `build/` a link to a
-cache folder before the first run.
+cache folder before the first run; it is not tracked.
 
 - Test command (CI): `make ci`. It synthesizes and places the tile, checks
-  equivalence, the floorplan and early sign-off of both levels, and runs the
-  bench at both levels with coverage and mutants at the top.
-- Flow: `make LEVEL=sgx_tile final gds views`, then `make LEVEL=sgx_top final gds`.
-- Own checks: `make scan-sim xprop flat-timing level-figures ir-alignment`.
+  equivalence, the floorplan and early sign-off of both levels, runs the
+  four-state reset check of the top, and runs the bench at both levels with
+  coverage and mutants at the top.
+- Full sign-off: `make signoff THREADS=10` builds both levels to GDS, runs
+  `signoff run` on the tile and then the top, and then the project's checks
+  (flat timing, level figures, floorplan, scan shift, four-state reset, IR
+  alignment). It took about an hour on 15 cores.
+- Flow alone: `make LEVEL=sgx_tile final views`, then `make LEVEL=sgx_top final`.
+- Protocol models: `make model` (outside CI).
 
 Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
-`doc/signoff_scripts.rst`. Open items stand in `signoff/pending`.
+`doc/signoff_scripts.rst`. Open items would stand in `signoff/pending`, which
+is empty.
+
+## Known limits
+
+- The sign-off's drc check reads a sample of windows (36 of 117 in the tile,
+  303 of 1,512 at the top), and ASAP7 has no LVS deck, so lvs traces metal to
+  the cells' pins without extracting devices.
+- The power of the virus is taken over a window of about 1,000 cycles of the
+  workload run, from simulation without cell delays, so glitch power is left
+  out.
+- The top's drop analysis takes each tile's current in at the tile's centre
+  column. The top's M7 straps are placed for that, and the tile's own drop is
+  checked separately over its whole M6 grid.
