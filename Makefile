@@ -277,6 +277,62 @@ xprop-fault: FORCE
 	grep -q '^stream_ready .*FAIL' $$dir/fault.log || { echo "failed for another reason"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Model checking
+# ----------------------------------------------------------------------------
+# The Murphi models of the link messages and of the tile's grant pipeline,
+# run outside CI. Each is translated to a C verifier and run on THREADS
+# threads. A model fails on any error, deadlock or progress violation, and
+# on a run longer than five minutes.
+.PHONY: model model-fault
+
+MODEL_DIR     := $(BUILD)/model
+MODEL_TIMEOUT := 300
+
+# $(call model_check,MODEL,DIR)
+model_check = echo "$(2)"; rm -rf $(2) && mkdir -p $(2) && \
+  { command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }; } && \
+  rumur --threads $(THREADS) --output $(2)/verifier.c $(1) > $(2)/rumur.log 2>&1 && \
+  cc -O2 -mcx16 -o $(2)/verifier $(2)/verifier.c -lpthread && \
+  { timeout $(MODEL_TIMEOUT) $(2)/verifier > $(2)/model.log 2>&1; \
+    status=$$?; \
+    if [ $$status -eq 124 ]; then echo "timed out after $(MODEL_TIMEOUT) s"; fi; \
+    sed -n '/error trace for the error/{n;n;s/^[[:space:]]*/error: /;p;}' $(2)/model.log; \
+    grep 'No error found\|error(s) found\|states, .* rules fired' $(2)/model.log; \
+    [ $$status -eq 0 ] && grep -q 'No error found' $(2)/model.log; }
+
+model:
+	@$(call model_check,model/sgx_messages.m,$(MODEL_DIR)/messages)
+	@$(call model_check,model/sgx_pipeline.m,$(MODEL_DIR)/pipeline)
+
+# $(call model_fault,NAME,MODEL,SED,EXPECTED)
+model_fault = dir=$(MODEL_DIR)/fault/$(1); rm -rf $$dir; mkdir -p $$dir; \
+  sed $(3) model/sgx_$(2).m > $$dir/sgx_$(2).m; \
+  if cmp -s model/sgx_$(2).m $$dir/sgx_$(2).m; then echo "$(1): no fault written"; exit 1; fi; \
+  if ( $(call model_check,$$dir/sgx_$(2).m,$$dir/run) ) > $$dir/fault.log 2>&1; then \
+    echo "$(1): not found"; exit 1; \
+  fi; \
+  found=$$(sed -n '/error trace for the error/{n;n;s/^[[:space:]]*//;p;}' $$dir/run/model.log); \
+  echo "$(1): $$found"; \
+  [ "$$found" = "$(4)" ] || { echo "$(1): failed for another reason"; exit 1; }
+
+# Model copies with one fault each, which the model checker must find: a
+# broadcast credit counter one above the beat FIFO's entries, a PE that
+# returns during its pass and holds pe_dst_ready while pe_ret_ready is low,
+# the advance ignoring a lane held by a lower lane of its port, and a port
+# credit counter starting at 6 against 5 entries.
+beat_credit_fault     = -e 's/^  BEAT_CREDITS : 1;/  BEAT_CREDITS : 2;/'
+pe_return_fault       = -e 's/pe\[t\]\[p\].receiving & port_fifo\[t\]\[p\].count > 0/& \& returns[t][p].count < MERGE_DEPTH/' \
+                        -e 's/ & !pe\[t\]\[p\].receiving & pe\[t\]\[p\].sent < RESULTS/ \& pe[t][p].sent < RESULTS/'
+advance_fault         = -e 's/beat_clear := !lane_conflict & /beat_clear := /' -e 's/done := !conflict & /done := /'
+port_credit_fault     = -e 's/^  PORT_CREDITS : 5;/  PORT_CREDITS : 6;/'
+
+model-fault: FORCE
+	@$(call model_fault,beat-credit,messages,$(beat_credit_fault),beat FIFO overflow)
+	@$(call model_fault,pe-return,messages,$(pe_return_fault),deadlock)
+	@$(call model_fault,advance,pipeline,$(advance_fault),advance drops a pending lane)
+	@$(call model_fault,port-credit,pipeline,$(port_credit_fault),port FIFO overflow)
+
+# ----------------------------------------------------------------------------
 # Sign-off scripts
 # ----------------------------------------------------------------------------
 # Checks that the sign-off command leaves to the project, on the levels as

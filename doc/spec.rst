@@ -436,8 +436,7 @@ fault was found. The models keep every FIFO within its entries, grant every
 hitting lane exactly once in lane order and always drain. A PE that returns
 during its pass and waits on ``pe_ret_ready`` deadlocks the row, which
 confirms the rule above. The Salvia-SGX Model Checking document gives the
-models in its Sections 2 and 3 and the choices made in writing them in its
-Section 4.
+models and the choices made in writing them in its Sections 2 to 4.
 
 10 Merge trees
 ==============

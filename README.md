@@ -64,10 +64,12 @@ cache folder before the first run; it is not tracked.
   (flat timing, level figures, floorplan, scan shift, four-state reset, IR
   alignment). It took about an hour on 15 cores.
 - Flow alone: `make LEVEL=sgx_tile final views`, then `make LEVEL=sgx_top final`.
-- Protocol models: `make model` (outside CI).
+- Protocol models: `make model` (outside CI), with the Murphi model checker
+  Rumur (Debian package `rumur`); `make model-fault` shows each model failing
+  on a faulty copy.
 
 Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
-`doc/signoff_scripts.rst`. Open items would stand in `signoff/pending`, which
+`doc/signoff_scripts.rst`, `doc/model_checking.rst`. Open items would stand in `signoff/pending`, which
 is empty.
 
 ## Known limits
