@@ -1059,6 +1059,102 @@ module sgx_tb;
     reg_complete("first access after register reset", data);
   endtask
 
+  // Earlier access kinds of the minimum-length reset sweep
+  typedef enum int {
+    EARLIER_WRITE_LATE_DROP,
+    EARLIER_READ_THEN_WRITE,
+    EARLIER_READ_EARLY_DROP,
+    EARLIER_WRITE_PENDING
+  } sweep_case_t;
+
+  // reg_rst_n falls offset_ns after a rising edge of reg_clk and is low for
+  // exactly two reg_clk periods. The first request after it targets another
+  // entry, or writes the earlier entry again, so read data or an acknowledge
+  // left over from the earlier access shows as a wrong value or a lost write.
+  task automatic reg_reset_minimum(sweep_case_t kind, int step, real offset_ns);
+    bit [8:0]  earlier_address;
+    bit [15:0] earlier_value;
+    bit [8:0]  next_address;
+    bit [15:0] next_value;
+    bit        next_write;
+    bit [15:0] data;
+    bit [15:0] expected;
+    real       drop_ns;
+    int        acks;
+    string     label;
+
+    earlier_address = tile_address(6, step % BOUNDARIES);
+    earlier_value   = 16'h6000 + 16'(step * 16) + 16'(kind);
+    next_write      = kind == EARLIER_READ_THEN_WRITE;
+    next_address    = next_write ? earlier_address : tile_address(7, (step + int'(kind)) % BOUNDARIES);
+    next_value      = earlier_value ^ 16'h0F00;
+    label           = $sformatf("%s at offset %.2f ns", kind.name(), offset_ns);
+
+    // earlier access
+    @(negedge reg_clk);
+    if (kind == EARLIER_WRITE_LATE_DROP || kind == EARLIER_WRITE_PENDING) begin
+      reg_raise(1'b1, earlier_address, earlier_value);
+    end else begin
+      reg_raise(1'b0, ADDR_ID, 16'h0000);
+    end
+    @(posedge reg_clk);
+    if (kind != EARLIER_WRITE_PENDING) begin
+      reg_wait_ack(1'b1, label);
+      if (kind == EARLIER_WRITE_LATE_DROP) begin
+        model.write_register(earlier_address, earlier_value);
+      end else if (reg_rdata !== IDENTITY) begin
+        fail($sformatf("identification reads %04h before register reset, %s", reg_rdata, label));
+      end
+      @(posedge reg_clk);
+    end
+
+    // reset of two reg_clk periods
+    drop_ns = (kind == EARLIER_WRITE_LATE_DROP || kind == EARLIER_READ_THEN_WRITE) ? 9.4 : 0.0;
+    #(offset_ns);
+    reg_rst_n = 1'b0;
+    if (drop_ns == 0.0) reg_req = 1'b0;
+    #(drop_ns);
+    reg_req = 1'b0;
+    #(10.0 - drop_ns);
+    reg_rst_n = 1'b1;
+
+    // Request in the first cycle. reg_ack of the earlier access can still be
+    // high in this cycle, so the host waits for it to fall before it takes an
+    // acknowledge.
+    @(negedge reg_clk);
+    acks = reg_ack_count;
+    reg_raise(next_write, next_address, next_value);
+    @(posedge reg_clk);
+    reg_wait_ack(1'b0, label);
+    reg_complete(label, data);
+    repeat (6) @(posedge reg_clk);
+    if (reg_ack_count != acks + 1) begin
+      fail($sformatf("first request after a minimum register reset got %0d acknowledges, %s", reg_ack_count - acks, label));
+    end
+    if (next_write) begin
+      model.write_register(next_address, next_value);
+    end else begin
+      checked_reads++;
+      expected = model.read_register(next_address);
+      if (data !== expected) begin
+        fail($sformatf("register %03h read %04h after a minimum register reset, expected %04h, %s",
+                       next_address, data, expected, label));
+      end
+    end
+
+    // read back, an abandoned write either way
+    if (kind == EARLIER_WRITE_PENDING) begin
+      reg_access(1'b0, earlier_address, 16'h0000, data);
+      if (data !== model.read_register(earlier_address) && data !== earlier_value) begin
+        fail($sformatf("abandoned write left %04h at %03h, %s", data, earlier_address, label));
+      end
+      model.write_register(earlier_address, data);
+    end else begin
+      reg_expect(earlier_address);
+      reg_expect(next_address);
+    end
+  endtask
+
   task automatic test_reg_reset();
     bit [15:0] bound [BOUNDARIES];
     bit [15:0] data;
@@ -1126,6 +1222,18 @@ module sgx_tb;
     reg_wait();
     drain(20000);
     expect_counters();
+
+    // minimum reset at each phase of reg_clk
+    for (int k = 0; k < BOUNDARIES; k++) reg_post(1'b1, tile_address(7, k), 16'h7A00 + 16'(k), 1'b0);
+    reg_wait();
+    for (int step = 0; step < 20; step++) begin
+      for (int kind = 0; kind < 4; kind++) reg_reset_minimum(sweep_case_t'(kind), step, 0.1 + 0.25 * step);
+    end
+    for (int k = 0; k < BOUNDARIES; k++) begin
+      reg_post(1'b0, tile_address(6, k), 16'h0000, 1'b1);
+      reg_post(1'b0, tile_address(7, k), 16'h0000, 1'b1);
+    end
+    reg_wait();
   endtask
 
   // ==========================================================================
