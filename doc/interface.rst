@@ -465,7 +465,9 @@ the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is sampled low and
 edge S the first at which it is sampled high again. The front end takes its
 reset at edges B+2 to S+1, and ``reg_ack`` is low after edge B+2. The core
 side of the handshake is reset by ``reg_rst_n`` through a second synchronizer
-in ``clk``, and it leaves reset before the front end.
+in ``clk``, and it leaves reset before the front end. It then launches an
+access only after it has seen the request level low, so an access that the
+front end abandoned or acknowledged before the reset is not performed again.
 
 A register reset alone has the following outcome:
 
@@ -477,7 +479,11 @@ A register reset alone has the following outcome:
   ``reg_req`` during the reset. A request raised in the first cycle after
   ``reg_rst_n`` rises is served once.
 
-``reg_rst_n`` is held low for at least two ``reg_clk`` cycles.
+``reg_rst_n`` is held low for at least two ``reg_clk`` cycles. After a reset
+of exactly two cycles, edge B+2 is edge S, so ``reg_ack`` of an access made
+before the reset can still be high in the first cycle after ``reg_rst_n``
+rises. As in Section 7.1, the host raises its next request only once
+``reg_ack`` is low.
 
 8 Core reset
 ============

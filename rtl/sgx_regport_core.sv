@@ -59,12 +59,25 @@ module sgx_regport_core (
 
   // An access that meets the core reset before it completes is dropped and,
   // with the request still high, launched again once the reset has ended.
+  //
+  // This side leaves a register reset some nanoseconds before the front end
+  // does, and can still see the request level of an access that the front
+  // end abandoned. It launches only once it has seen the level low.
   logic       busy;
   logic [1:0] wait_count;
+  logic       armed;
   logic       launch;
   logic       complete;
 
-  assign launch   = request_sync & !busy & !done & core_rst_n;
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      armed <= 1'b0;
+    end else if (!request_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign launch   = request_sync & armed & !busy & !done & core_rst_n;
   assign complete = busy & core_rst_n & (wait_count == 2'd0);
 
   always_ff @(posedge clk) begin
