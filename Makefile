@@ -279,10 +279,10 @@ xprop-fault: FORCE
 # ----------------------------------------------------------------------------
 # Model checking
 # ----------------------------------------------------------------------------
-# The Murphi models of the link messages and of the tile's grant pipeline,
-# run outside CI. Each is translated to a C verifier and run on THREADS
-# threads. A model fails on any error, deadlock or progress violation, and
-# on a run longer than five minutes.
+# The Murphi models of the link messages, of the tile's grant pipeline and
+# of the register port's handshake, run outside CI. Each is translated to a
+# C verifier and run on THREADS threads. A model fails on any error, deadlock
+# or progress violation, and on a run longer than five minutes.
 .PHONY: model model-fault
 
 MODEL_DIR     := $(BUILD)/model
@@ -303,6 +303,7 @@ model_check = echo "$(2)"; rm -rf $(2) && mkdir -p $(2) && \
 model:
 	@$(call model_check,model/sgx_messages.m,$(MODEL_DIR)/messages)
 	@$(call model_check,model/sgx_pipeline.m,$(MODEL_DIR)/pipeline)
+	@$(call model_check,model/sgx_regport.m,$(MODEL_DIR)/regport)
 
 # $(call model_fault,NAME,MODEL,SED,EXPECTED)
 model_fault = dir=$(MODEL_DIR)/fault/$(1); rm -rf $$dir; mkdir -p $$dir; \
@@ -318,19 +319,22 @@ model_fault = dir=$(MODEL_DIR)/fault/$(1); rm -rf $$dir; mkdir -p $$dir; \
 # Model copies with one fault each, which the model checker must find: a
 # broadcast credit counter one above the beat FIFO's entries, a PE that
 # returns during its pass and holds pe_dst_ready while pe_ret_ready is low,
-# the advance ignoring a lane held by a lower lane of its port, and a port
-# credit counter starting at 6 against 5 entries.
+# the advance ignoring a lane held by a lower lane of its port, a port credit
+# counter starting at 6 against 5 entries, and a register access launched
+# without the core side's armed bit.
 beat_credit_fault     = -e 's/^  BEAT_CREDITS : 1;/  BEAT_CREDITS : 2;/'
 pe_return_fault       = -e 's/pe\[t\]\[p\].receiving & port_fifo\[t\]\[p\].count > 0/& \& returns[t][p].count < MERGE_DEPTH/' \
                         -e 's/ & !pe\[t\]\[p\].receiving & pe\[t\]\[p\].sent < RESULTS/ \& pe[t][p].sent < RESULTS/'
 advance_fault         = -e 's/beat_clear := !lane_conflict & /beat_clear := /' -e 's/done := !conflict & /done := /'
 port_credit_fault     = -e 's/^  PORT_CREDITS : 5;/  PORT_CREDITS : 6;/'
+armed_fault           = -e 's/launch := request_sync & armed & /launch := request_sync \& /'
 
 model-fault: FORCE
 	@$(call model_fault,beat-credit,messages,$(beat_credit_fault),beat FIFO overflow)
 	@$(call model_fault,pe-return,messages,$(pe_return_fault),deadlock)
 	@$(call model_fault,advance,pipeline,$(advance_fault),advance drops a pending lane)
 	@$(call model_fault,port-credit,pipeline,$(port_credit_fault),port FIFO overflow)
+	@$(call model_fault,armed,regport,$(armed_fault),acknowledge of another access)
 
 # ----------------------------------------------------------------------------
 # Sign-off scripts

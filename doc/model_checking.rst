@@ -1,5 +1,5 @@
 .. ============================================================================
-.. model_checking.rst : Murphi models of the links and the grant pipeline
+.. model_checking.rst : Murphi models of links, pipeline and register port
 .. ============================================================================
 
 =============================
@@ -13,8 +13,10 @@ The ordering and credit rules of the block are checked by two Murphi models
 in ``model/``. The messages model holds the broadcast, port and return links
 of two tiles as messages, in any order of events. The pipeline model holds
 one tile's grant pipeline and both of its credit loops cycle by cycle, with
-the registers, stalls and bypasses of the RTL. Each model is at the smallest
-size at which its requests collide. Both are given in the following table.
+the registers, stalls and bypasses of the RTL. A third model holds the
+register port's handshake across ``reg_clk`` and ``clk`` with both resets
+(Section 7). Each model is at the smallest size at which its requests
+collide. The models are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +37,12 @@ size at which its requests collide. Both are given in the following table.
        input and middle registers, port credits and FIFOs
      - 1 tile, 2 lanes, 2 ports, 5 credits and 5 entries per loop,
        coordinates of 2 bits
+   * - ``sgx_regport.m``
+     - Host, ``rst_n`` and ``reg_rst_n``, front end and core side of the
+       handshake with their synchronizers, core reset pipeline, table bus
+       registers and table
+     - 2 table entries, data of 1 bit, 5 or 6 ``clk`` edges per ``reg_clk``
+       cycle
 
 ``make model`` translates each model into a C verifier with the model
 checker rumur (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16``
@@ -43,7 +51,7 @@ error, deadlock or progress violation, and when it runs longer than five
 minutes. The target is not part of continuous integration.
 ``make model-fault`` runs copies of the models with one deliberate fault
 each and passes only when each copy fails with its expected error
-(Section 5).
+(Sections 5 and 7.4).
 
 2 Messages model
 ================
@@ -339,6 +347,120 @@ error. It is not part of ``make model``.
 6 Counterexamples
 =================
 
-Neither model found a fault in the specification or the RTL, so no
-counterexample trace was turned into a testbench test. The only traces are
-those of the deliberate faults in Section 5.
+The messages and pipeline models found no fault in the specification or the
+RTL, so no counterexample trace of theirs was turned into a testbench test.
+Their only traces are those of the deliberate faults in Section 5. The
+register port model found the fault of Section 7.4, which the ``reg_reset``
+testbench run covers.
+
+7 Register port model
+=====================
+
+7.1 Contents
+------------
+
+The model ``sgx_regport.m`` holds the four-phase handshake of the
+Interfaces document, Sections 7 and 8. One rule is one rising edge of
+``reg_clk`` or of ``clk``, and the host and both reset inputs change between
+edges in any order. The model holds:
+
+* The host, which raises a read or a write of either table entry while
+  ``reg_ack`` is low and holds it until ``reg_ack`` has risen.
+* ``reg_rst_n``, held low until both reset synchronizers have sampled it,
+  which is at least two ``reg_clk`` edges. ``rst_n``, held low until it has
+  been sampled at one ``clk`` edge.
+* The front end with its reset and ``done`` synchronizers, ``request``,
+  ``reg_ack``, the held access and ``reg_rdata``.
+* The core side with its reset and request synchronizers, the armed bit,
+  ``busy``, the wait count of 3 edges, ``done``, ``done_rdata``, the write
+  strobe and the access register.
+* The core reset pipeline of five stages, so every core register takes its
+  reset at edges A+5 to R+4.
+* The tile's bus registers, its read register and a table of two 1-bit
+  entries, cleared by the core reset.
+
+Two entries and two data values are the least at which an acknowledge can
+carry another access's address or data.
+
+The clock ratio is bounded to that of the design. A ``reg_clk`` cycle of
+5 ns holds 5.34 ``clk`` cycles of 0.937 ns, so 5 or 6 ``clk`` edges fall
+between two ``reg_clk`` edges. The model counts ``clk`` edges from the last
+``reg_clk`` edge and allows the next ``reg_clk`` edge after 5 of them and
+no ``clk`` edge after 6. Any mix of 5 and 6 is allowed, which includes every
+phase and drift of the two clocks. Edges that coincide are taken in either
+order, which stands for either outcome at a synchronizer's first stage. The
+counter takes 7 values and is always defined.
+
+7.2 Checks
+----------
+
+The model reports the following errors:
+
+* An acknowledge of an access other than the host's present one, a read
+  that returns another value than the table, and ``reg_rdata`` changed or
+  ``reg_ack`` lost while the request is high.
+* An access started, or an acknowledge raised, during the core reset.
+* An access launched with another request's data.
+* A write acknowledged before it took effect or without taking effect once,
+  and an access performed twice.
+
+An access in progress when ``reg_rst_n`` falls is no longer counted, since
+either outcome is allowed for it. Deadlock detection and a liveness property,
+that the port can return to idle with both resets released from every state,
+cover progress.
+
+7.3 Omissions
+-------------
+
+Compared with the RTL the model leaves out the following:
+
+* Address and data widths, the other tiles and the top's registers. One
+  address bit selects one of two entries.
+* Clock gates, which the model treats as load enables, and scan.
+* The fixed pattern of 5 and 6 ``clk`` edges, since any mix is allowed.
+* Table writes by other sources and all stream traffic.
+
+7.4 Runs and findings
+---------------------
+
+The figures in the following table come from the run of
+``make model THREADS=4`` on 4 threads with rumur v2025.02.02, after the
+armed bit was added to the model, and from ``make model-fault THREADS=4``.
+The times are the verifier's own, with the liveness check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 20 12 24
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``sgx_regport.m``
+     - 1,683,584
+     - 4,738,528
+     - 14 s
+     - no error
+   * - Fault copy ``armed``
+     - 2,912,266
+     - 8,113,830
+     - 5 s
+     - acknowledge of another access
+
+The fault copy drops the armed bit from the launch, as the RTL was before
+the fix. Its trace is the fault that the RTL had. ``reg_rst_n`` is held low
+over the two ``reg_clk`` edges of a minimum reset, and the front end
+abandons the access in progress. The core side leaves its reset one ``clk``
+edge before the request level falls in its synchronizer and launches the
+abandoned access again. Its ``done`` level answers the host's request after
+the reset, and each later acknowledge then carries the data of the access
+before it. The armed bit launches an access only after the core side has seen
+the request level low since its reset, and the model passes with it. The
+``reg_reset`` testbench run's sweep of minimum register resets found the same
+fault in the RTL.
+
+An earlier form of the model, in which the two clocks had no bound on their
+ratio, also failed with an acknowledge of another access. Its trace needed
+two ``reg_clk`` edges within three ``clk`` edges, which the design cannot
+have, and the bound of Section 7.1 removes it.
