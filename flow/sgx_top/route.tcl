@@ -46,6 +46,11 @@ foreach corner $platform_corners {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.5
+
+# A delay cell put at the driver end of a long activation wire broke the
+# slew limit (0.42 ns) and setup by 23 ps, so slew and load are repaired
+# once more over the new cells.
+repair_design
 detailed_placement
 check_placement -verbose
 
