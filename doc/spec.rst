@@ -93,10 +93,13 @@ The size parameter is ``MERGE_DEPTH``, the depth of every merge node input
 buffer (Section 10). The top instantiates the tile without a parameter
 override.
 
-The RTL is frozen at commit 18c395b, the last change to ``rtl/``, which
-enabled the tile's assertions only after the first reset. From then on an
-RTL change needs a reason from a report, a review or a failing test, and
-coverage runs in the continuous integration.
+The RTL was frozen at commit 18c395b, which enabled the tile's assertions
+only after the first reset. From then on an RTL change needs a reason from a
+report, a review or a failing test, and coverage runs in the continuous
+integration. One change has followed, at commit a60a08e: the core side of the
+register handshake launches an access only after it has seen the request
+level low since its reset, because the ``reg_reset`` testbench run's sweep of
+minimum register resets failed without it (Section 11).
 
 3 Clocks, modes and resets
 ==========================
@@ -516,6 +519,19 @@ but is not yet acknowledged when the core reset begins is performed again in
 full after the reset, and only then acknowledged, so a write is never cleared
 by a reset that began before its acknowledge.
 
+The core side leaves a register reset one or two ``clk`` cycles after
+``reg_rst_n`` rises, but the front end leaves it only two ``reg_clk`` edges
+later. After a reset of the minimum two ``reg_clk`` cycles, the synchronized
+request level of an access that the front end abandoned can therefore still
+be high when the core side leaves reset. The core side holds an armed bit,
+cleared by its reset and set while the request level is low, and launches only
+when it is set. Without it the abandoned access was launched again and its
+result answered the next request (``reg_reset`` testbench run, offsets of 3.85
+to 4.60 ns after a ``reg_clk`` edge). A model of the handshake with both
+resets, at the clocks' ratio of 5 to 6 ``clk`` edges per ``reg_clk`` cycle,
+finds the same fault without the armed bit and none with it (Salvia-SGX Model
+Checking, Section 7).
+
 12 Timing budgets
 =================
 
@@ -606,7 +622,7 @@ outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
 core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
 floorplan. The clock tree and the hold repair bring the routed tile to
 58.4%. These are the frozen outline's figures, measured by the tile's whole
-sign-off in run tile-14-signoff (Runs, Section 1).
+sign-off in run tile-16-signoff (Runs, Section 1).
 
 The forward path runs from south to north in bands. The beat FIFO and route
 setup lie along the south edge under the ``bcast_*`` pins, followed by the
@@ -649,7 +665,7 @@ With the frozen tile, positions on the 0.432 um site step give a pitch of
 134.352 um, channels of 9.936 um and tile k at x = 5.184 + 134.352k um. The
 die is 1,075.248 x 136.080 um (146,320 um\ :sup:`2`): the spine's 47.52 um,
 the tile band, one spare row and the strip's 16 rows (4.32 um). Run
-top-06-signoff (Runs, Section 1) measured these figures, with 60.9% of the
+top-08-signoff (Runs, Section 1) measured these figures, with 61.0% of the
 core covered by the tiles and the top's own cells.
 
 The spine height is set by its busiest cut, between a quarter point and the

@@ -53,6 +53,10 @@ tile-13-signoff         2026-12-22  83db9a4      tile    sign-off     +59.7   0 
 top-05-signoff          2026-12-22  83db9a4      top     sign-off     +12.2   0       +6.2   -            0     5,338   46,215
 tile-14-signoff         2026-12-22  23d5f09      tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
 top-06-signoff          2026-12-22  23d5f09      top     sign-off     +12.2   0       +6.2   -            0     5,338   46,215
+tile-15-signoff         2026-12-22  a60a08e      tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+top-07-signoff          2026-12-22  a60a08e      top     sign-off     -23.1   -23.1   -      -            -     -       -
+tile-16-signoff         2026-12-22  6ba0e4b      tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
+top-08-signoff          2026-12-22  6ba0e4b      top     sign-off     +7.8    0       +7.0   -            0     5,239   44,377
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the

@@ -27,16 +27,16 @@ sgx_top,bench_lane_busy_min_pct,99.11
 sgx_top,bench_port_busy_min_pct,99.01
 sgx_top,bench_window_end_ns,7998.7
 sgx_top,bench_window_start_ns,7054.2
-sgx_top,cell_area_um2,5337.67
+sgx_top,cell_area_um2,5239.28
 sgx_top,core_area_um2,145042
 sgx_top,die_area_um2,146320
 sgx_top,excepted_endpoints,360
 sgx_top,exceptions,10
-sgx_top,hold_slack_ns,0.006238
+sgx_top,hold_slack_ns,0.007004
 sgx_top,max_delays_ns,0.937
 sgx_top,period_ns,0.937
-sgx_top,power_mw,145.968
-sgx_top,setup_slack_ns,0.012172
-sgx_top,synth_cells,14919
-sgx_top,timed_endpoints,44940
-sgx_top,wire_length_um,1.05311e+06
+sgx_top,power_mw,145.985
+sgx_top,setup_slack_ns,0.007838
+sgx_top,synth_cells,14897
+sgx_top,timed_endpoints,44944
+sgx_top,wire_length_um,1.05201e+06

@@ -12,9 +12,10 @@ carries the broadcast, the merge tree, the register port and two stages of the
 ![Tile layout](runs/img/sgx_tile.png)
 
 Both levels give SIGNOFF PASS from one `make signoff` in a clean clone (runs
-tile-14-signoff and top-06-signoff), and the project's own checks pass. The
-RTL is frozen at commit 18c395b: from then on an RTL change needs a reason
-from a report, a review or a failing test.
+tile-16-signoff and top-08-signoff), and the project's own checks pass. The
+RTL was frozen at commit 18c395b: from then on an RTL change needs a reason
+from a report, a review or a failing test. One such change followed, at
+commit a60a08e, for a register-reset fault that a testbench sweep showed.
 
 ## Targets and measured results
 
@@ -22,29 +23,29 @@ Each figure names the run that made it (records in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, both modes | >= 0 | +59.7 ps | tile-14-signoff |
-| Tile hold at SS and FF | >= 0 | +9.0 ps (FF) | tile-14-signoff |
-| Top setup at SS, both modes | >= 0 | +12.2 ps | top-06-signoff |
-| Top hold at SS and FF | >= 0 | +6.2 ps (FF) | top-06-signoff |
-| Flat timing, both levels' netlists, both modes | >= 0 | setup +21.95 ps, hold +6.51 ps (func SS) | make signoff, flat timing |
-| Tile static IR drop at virus power | 0.8% per rail | 0.35% | tile-14-signoff |
-| Top static IR drop, nominal bump map | 1.6% per rail | 0.88% | top-06-signoff |
-| Top static IR drop, five bump alignments | 1.6% per rail | 0.85% to 0.94% | make signoff, IR alignment |
-| Total, at 1.25 times the virus power | 3% per rail | (0.35% + 0.94%) x 1.25 = 1.6% | both levels |
-| SLVT share | <= 25% | tile 0.47%, top 2.51% | make signoff, level figures |
-| Tile outline | 3:2 at 52% | die 124.416 x 83.430 um, core 123.552 x 82.350 um, 51.9% at floorplan, 58.4% routed | tile-14-signoff |
-| Top outline | tiles in a row over the spine | die 1,075.248 x 136.080 um, 61.0% of the core covered | top-06-signoff |
+| Tile setup at SS, both modes | >= 0 | +59.7 ps | tile-16-signoff |
+| Tile hold at SS and FF | >= 0 | +9.0 ps (FF) | tile-16-signoff |
+| Top setup at SS, both modes | >= 0 | +7.8 ps | top-08-signoff |
+| Top hold at SS and FF | >= 0 | +7.0 ps (FF, shift) | top-08-signoff |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +7.39 ps (func SS), hold +5.42 ps (FF) | make signoff, flat timing |
+| Tile static IR drop at virus power | 0.8% per rail | 0.35% | tile-16-signoff |
+| Top static IR drop, nominal bump map | 1.6% per rail | 0.82% | top-08-signoff |
+| Top static IR drop, five bump alignments | 1.6% per rail | 0.82% to 0.87% | make signoff, IR alignment |
+| Total, at 1.25 times the virus power | 3% per rail | (0.35% + 0.87%) x 1.25 = 1.5% | both levels |
+| SLVT share | <= 25% | tile 0.47%, top 1.79% | make signoff, level figures |
+| Tile outline | 3:2 at 52% | die 124.416 x 83.430 um, core 123.552 x 82.350 um, 51.9% at floorplan, 58.4% routed | tile-16-signoff |
+| Top outline | tiles in a row over the spine | die 1,075.248 x 136.080 um, 61.0% of the core covered | top-08-signoff |
 | Channels between tiles | <= 10 um | 9.936 um | make signoff, floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Coverage of lines and branches | >= 90% | 100% and 100% | top-06-signoff |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-14, top-06 |
+| Coverage of lines and branches | >= 90% | 100% and 100% | top-08-signoff |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-16, top-08 |
 | Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | make signoff, scan shift |
 
-The placed total is 8 x 37,410 + 46,215 = 345,495 cells against a plan of
+The placed total is 8 x 37,410 + 44,377 = 343,657 cells against a plan of
 about 240,000. The tile synthesized to 30,752 cells against an estimate of
-28,000, and hold repair adds 2,865 delay cells in each tile and about 11,000 in
+28,000, and hold repair adds 2,865 delay cells in each tile and 9,268 in
 the top, on the PE return inputs, whose minimum delay of 0 counts from the
 mean clock arrival of the top's port registers.
 
@@ -62,7 +63,7 @@ cache folder before the first run; it is not tracked.
 - Full sign-off: `make signoff THREADS=10` builds both levels to GDS, runs
   `signoff run` on the tile and then the top, and then the project's checks
   (flat timing, level figures, floorplan, scan shift, four-state reset, IR
-  alignment). It took about an hour on 15 cores.
+  alignment). It took 58 minutes on 14 threads.
 - Flow alone: `make LEVEL=sgx_tile final views`, then `make LEVEL=sgx_top final`.
 - Protocol models: `make model` (outside CI), with the Murphi model checker
   Rumur (Debian package `rumur`); `make model-fault` shows each model failing
