@@ -84,3 +84,6 @@ is empty.
 - The top's drop analysis takes each tile's current in at the tile's centre
   column. The top's M7 straps are placed for that, and the tile's own drop is
   checked separately over its whole M6 grid.
+- The bench's twelve runs took 41 s of simulation in the last CI check,
+  just over the 40 s that the sign-off asks for; the minimum register-reset
+  sweep in the `reg_reset` run takes about 6 s of it.
