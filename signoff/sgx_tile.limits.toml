@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.028]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 10400                        # frozen 3:2 outline at 52% utilization: 124.4 x 83.4 um

@@ -87,3 +87,7 @@ max = 10
 [[goal]]
 figure = "bench_gather_per_cycle"
 min = 1.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 146400                       # frozen outline: eight tiles, channels under 10 um, spine and port strip, 1,075 x 136 um
