@@ -167,3 +167,24 @@ level_figures = mkdir -p $(3) && status=0; \
     grep '^NOTE\|^FIGURE\|^LEVEL' $$log; \
     grep -q "^LEVEL FIGURES PASS $$level $$corner" $$log || { grep -q '^LEVEL FIGURES FAIL' $$log || tail -5 $$log; status=1; }; \
   done; done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off: $(call handoff_netlist,ODB,NETLIST), $(call handoff_views,LEVEL,
+# CORNER,DIR), $(call handoff_readback,LEVEL,BLOCKS,HANDOFF_DIR,LOG)
+# ----------------------------------------------------------------------------
+# The netlist keeps every cell, taps, fill and decap included. The views of
+# a level with blocks read the blocks' views from the build folder. The
+# read-back passes only when its session printed its pass line.
+handoff_netlist = HANDOFF_DB=$(1) HANDOFF_NETLIST=$(2) \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_netlist.tcl \
+  > $(2:.v=.log) 2>&1 || { tail -20 $(2:.v=.log); exit 1; }
+
+handoff_views = VIEW_CORNER=$(2) VIEW_DIR=$(3) FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) \
+  FLOW_SDC=constraints/$(1)_func.sdc \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_views.tcl \
+  > $(3)/views_$(2).log 2>&1 || { tail -20 $(3)/views_$(2).log; exit 1; }
+
+handoff_readback = HANDOFF_LEVEL=$(1) HANDOFF_BLOCKS="$(2)" HANDOFF_DIR=$(3) \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl > $(4) 2>&1; \
+  grep '^NOTE\|^HANDOFF' $(4) || tail -5 $(4); \
+  grep -q '^HANDOFF READBACK PASS $(1)$$' $(4)
