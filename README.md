@@ -70,7 +70,7 @@ cache folder before the first run; it is not tracked.
   on a faulty copy.
 
 Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
-`doc/signoff_scripts.rst`, `doc/model_checking.rst`. Open items would stand in `signoff/pending`, which
+`doc/signoff_scripts.rst`, `doc/model_checking.rst`, `doc/integration.rst`. Open items would stand in `signoff/pending`, which
 is empty.
 
 ## Known limits
