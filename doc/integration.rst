@@ -364,7 +364,8 @@ it. The input and output delays of the block are measured with
 The port budgets of the block count from the mean clock arrival at the
 block's registers, not from its clock pin. The mean arrival and the largest
 offset of a port register from it, as the sign-off's clock check measured
-them, are given in the following table in ps.
+them, are given in the following table in ps. Arrivals count from the edge at
+the block's clock pin.
 
 .. list-table::
    :header-rows: 1
