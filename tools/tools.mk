@@ -188,3 +188,17 @@ handoff_readback = HANDOFF_LEVEL=$(1) HANDOFF_BLOCKS="$(2)" HANDOFF_DIR=$(3) \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl > $(4) 2>&1; \
   grep '^NOTE\|^HANDOFF' $(4) || tail -5 $(4); \
   grep -q '^HANDOFF READBACK PASS $(1)$$' $(4)
+
+# ----------------------------------------------------------------------------
+# Cell census: $(call cell_census,LEVEL,CORNER,REPORT)
+# ----------------------------------------------------------------------------
+# One session a level and corner on the final database. It passes only when
+# it printed its pass line.
+cell_census = log=$(3:.txt=.log); \
+  test -f $(BUILD)/$(1)/final.odb \
+    || { echo "CELL CENSUS FAIL $(1) $(2): no database $(BUILD)/$(1)/final.odb"; exit 1; }; \
+  CENSUS_CORNER=$(2) CENSUS_REPORT=$(3) FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) \
+  FLOW_SDC=constraints/$(1)_func.sdc \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/cell_census.tcl > $$log 2>&1; \
+  grep '^CELL CENSUS' $$log || tail -5 $$log; \
+  grep -q "^CELL CENSUS PASS $(1) $(2):" $$log
