@@ -397,6 +397,19 @@ signoff-scripts-fault: FORCE
 	  || { echo "moved tile: failed for another reason"; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Cell census
+# ----------------------------------------------------------------------------
+# Cells by kind, hold delay cells by endpoint class and the clock trees of
+# both levels, from their final databases, one report a level and corner.
+.PHONY: census
+
+census:
+	@status=0; \
+	for level in $(TILE) $(TOP); do for corner in ss ff; do \
+	  ( $(call cell_census,$${level},$${corner},$(BUILD)/$${level}/census_$${corner}.txt) ) || status=1; \
+	done; done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the tile first since the top reads its views and its
