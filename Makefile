@@ -410,6 +410,51 @@ census:
 	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+# Both levels' databases, GDS, views, netlists, parasitics and constraints,
+# with the power virus and the drop reports of the sign-off runs that read
+# the same layouts, and a manifest of each level. The read-back then opens
+# every view: netlists, LEF, Liberty, SPEF and SDC in the timer, one session
+# a level, and the GDS in KLayout. A missing or unreadable view fails.
+.PHONY: handoff handoff-fault
+
+HANDOFF_DIR   ?= $(BUILD)/handoff
+SIGNOFF_DIR   ?= $(BUILD)/signoff
+ALIGNMENT_DIR ?= $(BUILD)/$(TOP)/ir
+HANDOFF_WORK   = $(HANDOFF_DIR)/work
+
+# $(call handoff_check,DIR)
+handoff_check = mkdir -p $(1)/logs && status=0; \
+  $(GDS_PYTHON) scripts/handoff_check.py --handoff $(1) || status=1; \
+  $(foreach level,$(TILE) $(TOP),\
+    { $(call handoff_readback,$(level),$($(level).blocks),$(1),$(1)/logs/readback_$(level).log); } \
+      || status=1;) \
+  echo "HANDOFF $$( [ $$status -eq 0 ] && echo PASS || echo FAIL) $(1)"; exit $$status
+
+handoff:
+	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_WORK)/$(TILE) $(HANDOFF_WORK)/$(TOP)
+	$(foreach level,$(TILE) $(TOP),\
+	  $(call handoff_netlist,$(BUILD)/$(level)/final.odb,$(HANDOFF_WORK)/$(level)/$(level)_physical.v);)
+	$(foreach corner,ss ff tt,$(call handoff_views,$(TOP),$(corner),$(HANDOFF_WORK)/$(TOP));)
+	@status=0; \
+	python3 scripts/handoff.py --build $(BUILD) --signoff $(SIGNOFF_DIR) --alignment $(ALIGNMENT_DIR) \
+	  --work $(HANDOFF_WORK) --output $(HANDOFF_DIR) || status=1; \
+	( $(call handoff_check,$(HANDOFF_DIR)) ) || status=1; \
+	exit $$status
+
+# A copy of the hand-off without the tile's LEF, which the top's read-back
+# must miss
+handoff-fault: FORCE
+	@dir=$(HANDOFF_DIR)-fault; rm -rf $$dir; mkdir -p $$dir; \
+	cp -al $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP) $$dir || exit 1; \
+	rm $$dir/$(TILE)/$(TILE).lef || exit 1; \
+	if ( $(call handoff_check,$$dir) ) > $$dir/fault.log 2>&1; then echo "removed LEF: not found"; exit 1; fi; \
+	grep 'FAIL' $$dir/fault.log; \
+	grep -q '^HANDOFF READBACK FAIL $(TOP): missing view .*/$(TILE).lef$$' $$dir/fault.log \
+	  || { echo "removed LEF: failed for another reason"; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the tile first since the top reads its views and its
