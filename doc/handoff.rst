@@ -105,8 +105,9 @@ are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
 The figures of the development run are given in the following table. That
-run assembled the build of commit 00c5653 with the sign-off and alignment
-folders of runs tile-16 and top-08, whose DEF checksums equal the build's.
+run assembled a build folder whose DEF files have the checksums that runs
+tile-16 and top-08 read, with the sign-off and alignment folders of those
+runs.
 
 =====================================  ==============  ==============
 Figure                                 VDD             VSS
