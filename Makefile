@@ -459,19 +459,25 @@ handoff-fault: FORCE
 # ----------------------------------------------------------------------------
 # Both levels to GDS, the tile first since the top reads its views and its
 # sign-off run's power, then every project script. A failing step does not
-# stop the ones after it, and the target fails at the end.
-.PHONY: signoff
+# stop the ones after it, and the target fails at the end. A release is the
+# same run under the release bars, at which nothing may stand open.
+.PHONY: signoff release
+
+SIGNOFF_FLAGS ?= --record
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
 
 signoff:
 	@status=0; \
 	$(MAKE) LEVEL=$(TILE) final views || status=1; \
-	signoff run signoff/$(TILE).toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=$(TOP) final || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --record || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in signoff-scripts scan-sim xprop ir-alignment; do \
 	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
-	echo "make signoff: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	echo "make signoff $(SIGNOFF_FLAGS): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
