@@ -9,12 +9,120 @@ open_stage place
 set_routing_layers -signal M2-M6 -clock M2-M6
 
 # ----------------------------------------------------------------------------
+# Clock gates by reach
+# ----------------------------------------------------------------------------
+# Nearly every register sits behind a lane clock gate, and some gates clock
+# registers across most of the tile (up to 100 um, half perimeter). Such a
+# gate needs a buffer level behind it, and the tree then delays every other
+# gate by one level to match. A gate whose registers span more than 60 um is
+# therefore copied, one copy for each part of its registers, halving a part
+# along its longer side until it spans 60 um or less. Each copy has the
+# gate's enable, test enable and clock, and stands at the centre of its part.
+proc sink_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                         [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  return $points
+}
+
+proc point_spans {points} {
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]
+}
+
+proc split_points {points limit} {
+  lassign [point_spans $points] span_x span_y
+  if {[llength $points] < 2 || $span_x + $span_y <= $limit} {
+    return [list $points]
+  }
+  set axis   [expr {$span_x >= $span_y ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half   [expr {[llength $sorted] / 2}]
+  concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+         [split_points [lrange $sorted $half end] $limit]
+}
+
+proc move_to_centre {inst points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set count [llength $points]
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+proc split_clock_gates {limit_um} {
+  set block  [ord::get_db_block]
+  set limit  [expr {round($limit_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set copies 0
+  set gates  {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  foreach gate $gates {
+    set parts [split_points [sink_points [[$gate findITerm GCLK] getNet]] $limit]
+    for {set part 1} {$part < [llength $parts]} {incr part} {
+      set name [$gate getName]_part$part
+      set copy [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block ${name}_clock]
+      [$copy findITerm GCLK] connect $output
+      foreach point [lindex $parts $part] {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      move_to_centre $copy [lindex $parts $part]
+      incr copies
+    }
+    move_to_centre $gate [lindex $parts 0]
+  }
+  return $copies
+}
+
+puts "clock gate copies: [split_clock_gates 60]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The tree grows from clk at the south centre. Skew is bounded at 30 ps, so
-# that registers on port paths stay within sign-off's 30 ps of the mean
-# arrival.
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 30
+# The tree enters at clk, south centre, and its root buffer stands at the
+# core's centre. The wire from the pin then carries only the root's input,
+# where a root at the pin would drive its whole load through 40 um of wire.
+# With the gates above, the tree is five cells deep: root, two branch
+# levels, leaf and gate. Its buffers are SLVT (about 30 ps a stage at SS,
+# against 40 in LVT), and f-buffers, which are faster than BUFx12 and BUFx24
+# at a branch's load.
+#
+# The gates may be sized here, so that each drives its registers without a
+# buffer behind it; repair leaves them alone afterwards. A register slew of
+# 45 ps at SS (about 32 at TT) lets a leaf serve ten gates.
+#
+# Skew is bounded at 20 ps, below sign-off's 30 ps at port registers. A
+# bound of 30 gave a tree one branch level and 17 ps shorter but 6 ps wider,
+# and hold at FF on the broadcast inputs fell from 9.8 to 6.7 ps at
+# sign-off, too close to the 4 to 6 ps that flat timing at the top reads
+# worse than the block alone.
+set tree_root    BUFx24_ASAP7_75t_SL
+set tree_buffers [list BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
+
+unset_dont_use [get_lib_cells ICG*]
+clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -max_skew 20 -max_slew 45
+set_dont_use $layout_dont_use
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
