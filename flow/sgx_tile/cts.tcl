@@ -112,16 +112,15 @@ detailed_placement
 # buffer behind it; repair leaves them alone afterwards. A register slew of
 # 45 ps at SS (about 32 at TT) lets a leaf serve ten gates.
 #
-# Skew is bounded at 20 ps, below sign-off's 30 ps at port registers. A
-# bound of 30 gave a tree one branch level and 17 ps shorter but 6 ps wider,
-# and hold at FF on the broadcast inputs fell from 9.8 to 6.7 ps at
-# sign-off, too close to the 4 to 6 ps that flat timing at the top reads
-# worse than the block alone.
+# Skew is bounded at 30 ps. A bound of 20 ps costs a branch level and
+# 17 ps of insertion, which the top pays on every port path through its
+# derates; the hold that the wider skew takes is repaired on extracted
+# wires after routing.
 set tree_root    BUFx24_ASAP7_75t_SL
 set tree_buffers [list BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL]
 
 unset_dont_use [get_lib_cells ICG*]
-clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -max_skew 20 -max_slew 45
+clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -max_skew 30 -max_slew 45
 set_dont_use $layout_dont_use
 set_propagated_clock [all_clocks]
 
@@ -143,11 +142,10 @@ read_flow_constraints
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Setup at SS and hold at both corners. 12 ps of hold are kept in hand:
-# flat timing at the top reads hold inside a block 4 to 6 ps worse than the
-# block alone, and the routed tile ends about 2 ps under the margin.
+# Setup only. Hold waits for extracted wires after detailed routing, since
+# placement wires read it 7 to 30 ps worse at FF.
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 12
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

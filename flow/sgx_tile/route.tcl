@@ -5,6 +5,7 @@
 source flow/common/stage.tcl
 
 open_stage cts 1
+source $::env(FLOW_TOOL_SETTINGS)
 set_routing_layers -signal M2-M6 -clock M2-M6
 file mkdir $build_dir/reports/route
 
@@ -18,7 +19,7 @@ global_route -verbose \
 # adds are updated at the end.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin 12
+repair_timing -setup
 detailed_placement
 global_route -end_incremental
 
@@ -34,6 +35,38 @@ save_stage global_route
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+detailed_route -output_drc $build_dir/reports/route/drc_first.rpt
+
+# ----------------------------------------------------------------------------
+# Hold repair on extracted wires
+# ----------------------------------------------------------------------------
+# Hold is repaired once, on the extracted wires, at both corners, and the
+# touched nets are routed again. Placement and global-route wires read hold
+# 7 to 30 ps worse at FF, and repairs on them padded most ports twice over.
+# 11 ps are kept in hand, since flat timing at the top reads hold inside a
+# block 4 to 6 ps worse than the block alone. Setup keeps 60 ps: without
+# that bound the delay cells on the broadcast valid inputs took it to 32.
+# The port budgets are read again behind the extracted clock tree, which
+# moves their reference register.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_repair.spef
+foreach corner $platform_corners {
+  read_spef -corner $corner $build_dir/route_repair.spef
+}
+read_flow_constraints
+foreach corner $platform_corners {
+  read_spef -corner $corner $build_dir/route_repair.spef
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 11 -setup_margin 60 {*}$hold_repair_options
+repair_design
+detailed_placement
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/route/drc.rpt
 
 # ----------------------------------------------------------------------------
