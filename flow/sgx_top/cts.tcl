@@ -19,10 +19,21 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Trees for clk and reg_clk grow from their pins at the south centre. Each
 # tile's clk pin is a sink whose model gives the insertion delay of the
-# tile's own tree (its max_clock_tree_path, about 215 ps at SS). The builder
+# tile's own tree (its max_clock_tree_path, about 160 ps at SS). The builder
 # counts that delay into the balance, so the tile pins are reached that much
 # ahead of the spine's flops and the tiles' flops share the spine's edge.
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew 30
+#
+# The path to the far tiles is some 470 um of wire in stages of about
+# 130 um, so the tree is built of strong SLVT buffers alone, which take
+# about 40 ps a stage at SS. With BUFx8 and BUFx4 allowed, the builder put
+# them on branches to single tiles, and those tiles were clocked up to
+# 40 ps late. The wires are estimated on M6 and M7, where the long branches
+# run, in place of M5.
+set tree_root    BUFx24_ASAP7_75t_SL
+set tree_buffers [list BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+
+set_wire_rc -clock -layers {M6 M7}
+clock_tree_synthesis -root_buf $tree_root -buf_list $tree_buffers -max_skew 30
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

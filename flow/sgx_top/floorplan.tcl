@@ -243,6 +243,11 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # rows in turn, each centred under its pin. A buffer that meets a tap moves
 # east past it. The short wires need no more than BUFx2. They are fixed and
 # kept as they are.
+#
+# A buffer into a tile input is a delay cell. These paths start at the mean
+# clock arrival and end at a tile register clocked about as late, so at FF
+# nearly each one needs some 10 ps of hold delay, which otherwise comes as a
+# second cell beside the buffer.
 set strip_row_list {}
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
@@ -261,8 +266,8 @@ foreach inst [$block getInsts] {
 }
 
 set strip_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set site_width   [[[lindex [$block getRows] 0] getSite] getWidth]
-set buffer_width [$strip_master getWidth]
 set strip_count  0
 
 foreach entry $tiles {
@@ -277,13 +282,19 @@ foreach entry $tiles {
       set buffer [[lindex [[$iterm getNet] getITerms] 1] getInst]
     }
     set box [$iterm getBBox]
-    lappend pending [list [expr {([$box xMin] + [$box xMax]) / 2}] $buffer]
+    if {[$iterm isInputSignal]} {
+      set master $delay_master
+    } else {
+      set master $strip_master
+    }
+    lappend pending [list [expr {([$box xMin] + [$box xMax]) / 2}] $buffer $master]
   }
 
   set index 0
   foreach item [lsort -integer -index 0 $pending] {
-    lassign $item x buffer
+    lassign $item x buffer master
     lassign [lindex $strip_row_list [expr {$index % $strip_rows}]] y orient
+    set buffer_width [$master getWidth]
     set left [expr {$site_width * round(($x - $buffer_width / 2.0) / $site_width)}]
     if {[dict exists $taps_in_row $y]} {
       foreach tap [dict get $taps_in_row $y] {
@@ -294,7 +305,7 @@ foreach entry $tiles {
       }
     }
     $buffer setDoNotTouch 0
-    $buffer swapMaster $strip_master
+    $buffer swapMaster $master
     $buffer setOrient $orient
     $buffer setLocation $left $y
     $buffer setPlacementStatus FIRM

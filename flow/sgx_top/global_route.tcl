@@ -34,9 +34,7 @@ global_route -allow_congestion -verbose \
 # ----------------------------------------------------------------------------
 # Paths through long spine nets that the router put on M2 are repaired on
 # their routed parasitics, and the touched nets are routed once more. Hold
-# is repaired here at both corners, with no margin: these wires read hold
-# about 10 ps worse than extraction does, and the last picosecond is left
-# to the repair on extracted wires after detailed routing.
+# waits for extracted wires after detailed routing.
 estimate_parasitics -global_routing
 read_top_constraints
 estimate_parasitics -global_routing
@@ -44,7 +42,7 @@ report_worst_slack -max
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin 0
+repair_timing -setup
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/global_route.guide
 

@@ -22,18 +22,16 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 # ----------------------------------------------------------------------------
 # Hold repair on extracted wires
 # ----------------------------------------------------------------------------
-# The global route repaired hold with no margin, and a few scan paths then
-# missed by about 1 ps at sign-off. Hold alone is repaired once more, and
-# only the nets that this touches are routed again. Setup is left as routed:
-# repaired here it sized down some 12,000 cells, and the broadcast then
-# missed by 100 ps once routed again.
+# Hold is repaired here alone, once, and only the nets that this touches
+# are routed again. The global route's wires read the clock trunk to the
+# tiles up to 80 ps slower than extraction does, and hold repaired on them
+# put some 8,000 delay cells on PE paths that kept 50 to 90 ps once
+# extracted. Setup is left as routed: repaired here it sized down some
+# 12,000 cells, and the broadcast then missed by 100 ps once routed again.
 #
-# Timing sees the extracted wires only through a SPEF that is read back.
-# Without that the repair ran on placement estimates, and four PE return
-# inputs into tiles missed hold by 2 ps at sign-off. Read back, this
-# extraction gave hold within 0.1 ps of sign-off's, so the margin is 0.5 ps.
-# The repair then adds about 3,000 delay cells to the PE return and scan
-# paths, against 4,000 with a margin of 4 ps.
+# Timing sees the extracted wires only through a SPEF that is read back,
+# which gave hold within 1 ps of sign-off's. The margin of 3 ps leaves room
+# for flat timing, which reads the tiles' boundary paths a little worse.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_repair.spef
 foreach corner $platform_corners {
@@ -45,7 +43,7 @@ foreach corner $platform_corners {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.5
+repair_timing -hold -hold_margin 7 {*}$hold_repair_options
 
 # A delay cell put at the driver end of a long activation wire broke the
 # slew limit (0.42 ns) and setup by 23 ps, so slew and load are repaired
