@@ -43,7 +43,7 @@ detailed_route -output_drc $build_dir/reports/route/drc_first.rpt
 # Hold is repaired once, on the extracted wires, at both corners, and the
 # touched nets are routed again. Placement and global-route wires read hold
 # 7 to 30 ps worse at FF, and repairs on them padded most ports twice over.
-# 11 ps are kept in hand, since flat timing at the top reads hold inside a
+# 10 ps are kept in hand, since flat timing at the top reads hold inside a
 # block 4 to 6 ps worse than the block alone. Setup keeps 60 ps: without
 # that bound the delay cells on the broadcast valid inputs took it to 32.
 # The port budgets are read again behind the extracted clock tree, which
@@ -60,7 +60,7 @@ foreach corner $platform_corners {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 11 -setup_margin 60 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 -setup_margin 60 {*}$hold_repair_options
 repair_design
 detailed_placement
 filler_placement $fill_cells

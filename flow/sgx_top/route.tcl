@@ -29,9 +29,13 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 # extracted. Setup is left as routed: repaired here it sized down some
 # 12,000 cells, and the broadcast then missed by 100 ps once routed again.
 #
-# Timing sees the extracted wires only through a SPEF that is read back,
-# which gave hold within 1 ps of sign-off's. The margin of 3 ps leaves room
-# for flat timing, which reads the tiles' boundary paths a little worse.
+# Timing sees the extracted wires only through a SPEF that is read back.
+# Sign-off's extraction keeps the clock tree's coupling to its neighbours,
+# which this one lumps to ground, and at FF it reads hold up to 9 ps worse
+# where launch and capture part near the root, as between the stream input
+# and the west broadcast, or at the tile pins. The margin is 12 ps, which
+# ends about 3 ps over at sign-off. A margin of 17 ps ended 8 ps over but
+# took 2,160 more delay cells.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_repair.spef
 foreach corner $platform_corners {
@@ -43,7 +47,7 @@ foreach corner $platform_corners {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin 7 {*}$hold_repair_options
+repair_timing -hold -hold_margin 12 {*}$hold_repair_options
 
 # A delay cell put at the driver end of a long activation wire broke the
 # slew limit (0.42 ns) and setup by 23 ps, so slew and load are repaired
