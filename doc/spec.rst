@@ -605,6 +605,14 @@ FIFO entries, port FIFO entries, merge buffer entries and the activation
 stages. The test enable of every gate is ``scan_en``, so every gate passes the
 clock in shift mode.
 
+In the tile's layout, a gate whose registers span more than 60 um is copied,
+one copy for each part of its registers, with the same enable, test enable
+and clock, so that each gate drives its registers without a buffer level
+behind it. The copies are named after the gate with a ``_part`` suffix, and
+the clock tree may then size every gate (mostly to ``ICGx8DC`` in SLVT). The
+tile has 429 gates after layout against 323 in the netlist from synthesis,
+and equivalence is proved on the result.
+
 14 Floorplan
 ============
 
@@ -794,10 +802,11 @@ The budgets are given in the following table.
    * - Item
      - Budget
    * - Tile cells
-     - About 28,000, against a limit of 56,000
+     - About 30,800 synthesized and 36,700 placed (Section 17.1); the
+       plan's estimate was 28,000, against a limit of 56,000
    * - Top cells of its own
-     - About 16,000, against a limit of 32,000, and about 24,000 placed with
-       the 7,680 port buffers, before repeaters
+     - About 14,900 synthesized and 40,600 placed (Section 17.1); the plan's
+       estimate was 16,000, against a limit of 32,000
    * - Core period at SS
      - 937 ps with 28 ps uncertainty and 5% OCV
    * - Latency without contention
@@ -857,6 +866,95 @@ The difference of about 2,200 flops is about 790 um\ :sup:`2` of cells, or
 about 1,500 um\ :sup:`2` of core at 52%, some 16% of the estimated tile. The
 trial synthesis decides the outline.
 
+17.1 Placed cells
+-----------------
+
+The plan estimated 28,000 cells for the tile and 16,000 for the top's own
+logic, about 240,000 placed cells in all. The release run's layouts (record
+Release 01) hold the cells in the following table, counted by ``make census``
+on each level's final database, without fill and decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Kind
+     - Tile
+     - Top
+     - All levels
+   * - Logic from synthesis
+     - 20,502
+     - 8,599
+     - 172,615
+   * - Scan flops
+     - 9,541
+     - 5,425
+     - 81,753
+   * - Clock gates
+     - 429
+     - 73
+     - 3,505
+   * - Port buffers
+     - 1,451
+     - 8,853
+     - 20,461
+   * - Tap cells
+     - 1,224
+     - 4,527
+     - 14,319
+   * - Tie cells
+     - 7
+     - 0
+     - 56
+   * - Clock buffers
+     - 126
+     - 239
+     - 1,247
+   * - Hold delay cells
+     - 1,476
+     - 2,893
+     - 14,701
+   * - Repair buffers and rebuilt logic
+     - 1,947
+     - 9,998
+     - 25,574
+   * - Placed cells
+     - 36,703
+     - 40,607
+     - 334,231
+   * - Placed cells without taps
+     - 35,479
+     - 36,080
+     - 319,912
+   * - Cells from synthesis
+     - 30,752
+     - 14,897
+     - 260,913
+
+The tile synthesizes to 10% more cells than the estimate, because it holds
+9,541 flops against the estimate's 7,000 (Section 17 counts the registers
+that this specification names). Layout adds one port buffer for each of its
+1,452 signal pins, taps every 25 um along each row, and about 1,900 repair
+cells. The clock tree adds 126 buffers and copies 106 clock gates
+(Section 13). Hold repair adds 1,476 delay cells, mostly on the broadcast,
+PE return and scan shift paths, since every port path starts at the mean
+clock arrival and the 5% derates act on the whole clock path.
+
+The top synthesizes to 7% fewer cells than the estimate. Its layout adds
+the 7,680 buffers of the port strip, one for each PE pin of the tiles, and
+1,157 more at its own ports. Its rows span 1,074 um, and their taps are
+4,527 cells. The broadcast, the merge tree and the activation bus run up to
+490 um along the spine, and repair buffers them with about 9,900 cells,
+which is most of the difference. Hold repair adds 2,893 delay cells, almost
+all on the stream and PE return inputs, whose paths start at the mean clock
+arrival. The PE return buffers of the strip are themselves delay cells, so
+those paths need no second cell.
+
+The planned size of the design is therefore about 36,700 placed cells in
+each tile and about 40,600 in the top, or about 334,000 placed cells in all
+(320,000 without taps). Neither level was padded or cut to meet the earlier
+estimate.
+
 The risks are listed in the following table with the run that judges each.
 
 .. list-table::
@@ -885,7 +983,6 @@ The risks are listed in the following table with the run that judges each.
 18 RTL status
 =============
 
-The RTL is not frozen. Until it is, every figure in this specification that
-depends on synthesis or layout is an estimate, and the run records of the
-trial synthesis and the first placements give the measured values. The outline
-joins the sign-off limits at RTL freeze.
+The RTL is frozen (Section 2), and the outline of each level is one of the
+sign-off limits. Figures in this specification that depend on layout name
+the run that measured them, and the records of those runs give the detail.
