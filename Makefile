@@ -460,13 +460,15 @@ handoff-fault: FORCE
 # Both levels to GDS, the tile first since the top reads its views and its
 # sign-off run's power, then every project script. A failing step does not
 # stop the ones after it, and the target fails at the end. A release is the
-# same run under the release bars, at which nothing may stand open.
+# same run under the release bars, at which nothing may stand open. It
+# compares its figures with the record that the last make signoff wrote, so
+# it does not record them itself.
 .PHONY: signoff release
 
 SIGNOFF_FLAGS ?= --record
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--record --release"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 signoff:
 	@status=0; \
