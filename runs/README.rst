@@ -57,6 +57,10 @@ tile-15-signoff         2026-12-22  a60a08e      tile    sign-off     +59.7   0 
 top-07-signoff          2026-12-22  a60a08e      top     sign-off     -23.1   -23.1   -      -            -     -       -
 tile-16-signoff         2026-12-22  6ba0e4b      tile    sign-off     +59.7   0       +9.0   -            0     5,911   37,410
 top-08-signoff          2026-12-22  6ba0e4b      top     sign-off     +7.8    0       +7.0   -            0     5,239   44,377
+clock-02 tile cand3     2026-12-23  cdf8f48      tile    final        +71.2   0       +10.1  -            0     5,852   35,479
+clock-02 top M12        2026-12-23  cdf8f48      top     final        +18.8   0       +11.6  -            0     4,660   36,080
+tile-17-signoff         2026-12-23  cdf8f48      tile    sign-off     +75.6   0       +6.6   -            0     5,852   35,479
+top-09-signoff          2026-12-23  cdf8f48      top     sign-off     +25.3   0       +2.7   -            0     4,660   36,080
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
