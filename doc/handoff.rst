@@ -104,22 +104,23 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of the development run are given in the following table. That
-run assembled a build folder whose DEF files have the checksums that runs
-tile-16 and top-08 read, with the sign-off and alignment folders of those
-runs.
+The figures of runs tile-17-signoff and top-09-signoff, and of the bump
+alignment runs of the same ``make signoff``, are given in the following
+table. The sum was computed from these reports, not read from the
+``IR_SUMMARY.txt`` of a hand-off. The alignment runs' summary gives only the worse rail of each map, so the sum
+adds the worse rail of each level, which bounds the sum of either rail.
 
-=====================================  ==============  ==============
-Figure                                 VDD             VSS
-=====================================  ==============  ==============
-Tile, worst drop at the virus power    0.352%          0.285%
-Top, nominal bump map                  0.768%          0.818%
-Top, worst of five bump maps           0.834%          0.866%
-Sum at 1.25 times the virus power      1.482%          1.438%
-=====================================  ==============  ==============
+=====================================  =================================
+Figure                                 Drop
+=====================================  =================================
+Tile, worst drop at the virus power    0.284% (VDD), 0.302% (VSS)
+Top, nominal bump map                  0.878% (VDD), 1.047% (VSS)
+Top, worst of five bump maps           1.100%, map moved 12.5 um in y
+Sum at 1.25 times the virus power      1.752%
+=====================================  =================================
 
-The power at the virus was 16.42 mW for the tile and 145.99 mW for the top
-with its eight tiles, of which 14.66 mW is the top's own.
+The power at the virus was 16.98 mW for the tile and 150.83 mW for the top
+with its eight tiles, of which 14.96 mW is the top's own.
 
 4 Read-back
 ===========

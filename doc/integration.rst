@@ -16,8 +16,8 @@ Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-16-signoff and
-top-08-signoff (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-17-signoff and
+top-09-signoff (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -58,8 +58,10 @@ tracks, so the tile's pins sit on the top's tracks. The spine holds the
 stream input register, both broadcast registers and the credit counters at
 its centre, the top merge tree under the tile pairs, the register port, and
 the two activation stages about 200 um in from each end. The port strip holds
-7,680 buffers (``BUFx2_ASAP7_75t_L``), each under its top PE pin and over its
-tile PE pin. The Salvia-SGX Specification derives these sizes in its
+7,680 buffers, each under its top PE pin and over its tile PE pin. The 3,328
+outputs are driven by ``BUFx2_ASAP7_75t_L``, and each of the 4,352 inputs
+passes a delay cell (``HB1xp67_ASAP7_75t_L``), which adds hold delay on the
+way into the tile. The Salvia-SGX Specification derives these sizes in its
 Section 14.
 
 1.2 Pins of the top
@@ -70,7 +72,7 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-08-signoff.
+as placed in the final layout of run top-09-signoff.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +118,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-16-signoff.
+from the abstract of run tile-17-signoff.
 
 .. list-table::
    :header-rows: 1
@@ -280,47 +282,47 @@ following table.
      - Limit
      - Run
    * - Tile power at the virus
-     - 16.42 mW
+     - 16.98 mW
      - none
-     - tile-16-signoff
+     - tile-17-signoff
    * - Top power at the virus, tiles included
-     - 145.99 mW
+     - 150.83 mW
      - none
-     - top-08-signoff
+     - top-09-signoff
    * - Tile drop, VDD and VSS
-     - 0.352%, 0.285%
+     - 0.284%, 0.302%
      - 0.8%
-     - tile-16-signoff
+     - tile-17-signoff
    * - Top drop at the nominal map, VDD and VSS
-     - 0.768%, 0.818%
+     - 0.878%, 1.047%
      - 1.6%
-     - top-08-signoff
-   * - Top drop, map moved 12.5 um in y
-     - 0.829%, 0.866%
+     - top-09-signoff
+   * - Top drop, map moved 12.5 um in y, worse rail
+     - 1.100%
      - 1.6%
-     - IR alignment of top-08
-   * - Top drop, map moved 25 um in y
-     - 0.834%, 0.837%
+     - IR alignment of top-09
+   * - Top drop, map moved 25 um in y, worse rail
+     - 1.029%
      - 1.6%
-     - IR alignment of top-08
-   * - Top drop, map moved 37.5 um in y
-     - 0.782%, 0.816%
+     - IR alignment of top-09
+   * - Top drop, map moved 37.5 um in y, worse rail
+     - 1.008%
      - 1.6%
-     - IR alignment of top-08
-   * - Top drop, map moved 12.5 um in x
-     - 0.819%, 0.830%
+     - IR alignment of top-09
+   * - Top drop, map moved 12.5 um in x, worse rail
+     - 0.994%
      - 1.6%
-     - IR alignment of top-08
+     - IR alignment of top-09
    * - Worst sum at 1.25 times the virus power
-     - (0.352% + 0.866%) x 1.25 = 1.52%
+     - (0.302% + 1.100%) x 1.25 = 1.75%
      - 3%
      - both levels
 
-The top's power counts each tile at the 16.42 mW of the tile's own run. The
+The top's power counts each tile at the 16.98 mW of the tile's own run. The
 IR alignment runs belong to the same ``make signoff`` as the two runs, and
-the run record Sign-off 01: Both Levels from a Clean Clone gives them in its
-Section 3. At 0.7 V the virus
-power draws about 209 mA through each rail of the block.
+their summary gives the worse rail of each map only. The worst sum therefore
+adds the worse rail of each level, which bounds the sum of either rail. At
+0.7 V the virus power draws about 215 mA through each rail of the block.
 
 3 Clocks
 ========
@@ -355,8 +357,10 @@ following table.
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with
 derates of 0.95 (early) and 1.05 (late). Inside the top, the tree of ``clk``
 drives the clock pin of each tile, and each tile's own tree continues from
-it. The input and output delays of the block are measured with
-``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output.
+it. The trees of both levels are built of SLVT clock buffers alone. The
+top's own registers receive ``clk`` 358.4 ps after the clock pin on average
+at SS (Section 3.2). The input and output delays of the block are measured
+with ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output.
 
 3.2 Latency and skew
 --------------------
@@ -379,44 +383,44 @@ the block's clock pin.
      - Run
    * - tile ``clk``
      - Mean arrival at the registers
-     - 200.6
-     - 149.4
-     - 120.1
-     - tile-16-signoff
+     - 148.7
+     - 115.1
+     - 97.8
+     - tile-17-signoff
    * - tile ``clk``
-     - Largest offset of the 3,751 port registers
-     - 18.7
-     - 16.0
-     - 14.8
-     - tile-16-signoff
+     - Largest offset of the 3,752 port registers
+     - 9.9
+     - 7.8
+     - 6.5
+     - tile-17-signoff
    * - top ``clk``
      - Mean arrival at the top's registers
-     - 536.2
-     - 406.7
-     - 332.2
-     - top-08-signoff
+     - 360.3
+     - 286.2
+     - 247.5
+     - top-09-signoff
    * - top ``clk``
      - Largest offset of the 1,397 port registers
-     - 12.9
-     - 8.4
-     - 6.7
-     - top-08-signoff
+     - 17.1
+     - 10.9
+     - 7.7
+     - top-09-signoff
    * - top ``reg_clk``
      - Mean arrival at the registers
-     - 87.6
-     - 65.3
-     - 52.6
-     - top-08-signoff
+     - 79.6
+     - 60.9
+     - 50.9
+     - top-09-signoff
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
-     - 1.4
-     - 1.2
+     - 4.4
+     - 2.4
      - 1.1
-     - top-08-signoff
+     - top-09-signoff
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make signoff`` of runs tile-16-signoff and top-08-signoff (Salvia-SGX
+``make signoff`` of runs tile-17-signoff and top-09-signoff (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -430,23 +434,23 @@ Sign-off Scripts, Section 4).
      - Mean at FF
      - Skew at FF
    * - tile ``clk``
-     - 207.4
-     - 217.5
-     - 30.8
-     - 123.2
-     - 23.6
+     - 156.5
+     - 167.1
+     - 22.6
+     - 102.0
+     - 16.7
    * - top ``clk``
-     - 532.7
-     - 547.1
-     - 31.2
-     - 326.1
-     - 18.3
+     - 358.4
+     - 378.2
+     - 38.4
+     - 242.6
+     - 24.1
    * - top ``reg_clk``
-     - 90.8
-     - 92.0
+     - 82.6
+     - 84.3
+     - 7.5
+     - 52.4
      - 2.7
-     - 54.2
-     - 2.5
 
 The sign-off of the top counts the mean arrival over the top's own registers
 only. The flat timing of both levels counts it over all registers of the
@@ -498,8 +502,9 @@ the window, takes the difference from the outside part of its budget. The
 minimum delay of every port is 0 from the mean arrival, so an outside
 register that launches earlier than the mean arrival must add at least that
 difference of minimum delay (clock-to-output and wire) before the block's
-pin. The block's hold repair sits on the PE return inputs, whose minimum
-delay of 0 counts from the mean arrival of the top's port registers.
+pin. The block's hold repair sits mostly on the PE return and stream inputs,
+whose minimum delay of 0 counts from the mean arrival of the top's port
+registers.
 
 The port budgets of the top are given in the following table. The time left
 outside is the input or output delay itself.
@@ -753,7 +758,7 @@ output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
 the final netlists in the scan shift check of the ``make signoff`` of runs
-tile-16-signoff and top-08-signoff, which shifted every chain clean.
+tile-17-signoff and top-09-signoff, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -879,20 +884,20 @@ the same ``make signoff``.
      - Hold at FF
      - Run
    * - Tile
-     - +59.7
-     - +23.5
-     - +9.0
-     - tile-16-signoff
+     - +75.6
+     - +12.4
+     - +6.6
+     - tile-17-signoff
    * - Top
-     - +7.8
-     - +22.7
-     - +7.0
-     - top-08-signoff
+     - +25.3
+     - +27.9
+     - +2.7
+     - top-09-signoff
    * - Flat, both levels
-     - +7.39
-     - +20.75
-     - +5.42
-     - flat timing of tile-16 and top-08
+     - +22.79
+     - +21.84
+     - +10.05
+     - flat timing of tile-17 and top-09
 
 The cell counts are given in the following table.
 
@@ -907,19 +912,24 @@ The cell counts are given in the following table.
    * - Cells after synthesis
      - 30,752
      - 14,897
-     - tile-16-signoff, top-08-signoff
+     - tile-17-signoff, top-09-signoff
    * - Placed cells
-     - 37,410
-     - 44,377
-     - tile-16-signoff, top-08-signoff
+     - 35,479
+     - 36,080
+     - tile-17-signoff, top-09-signoff
    * - Hold delay cells
-     - 2,865
-     - 9,268
-     - tile-16-signoff, top-08-signoff
+     - 1,476
+     - 2,893
+     - tile-17-signoff, top-09-signoff
    * - SLVT share
-     - 0.47%
-     - 1.79%
-     - level figures of tile-16 and top-08
+     - 1.74%
+     - 3.45%
+     - level figures of tile-17 and top-09
+
+Placed cells leave out taps, fill and decap, and at the top the tile
+instances. The hold delay cells are those that the hold repair added. The
+4,352 delay cells that serve as the top's PE input buffers (Section 1.1) are
+counted as placed cells but not as hold delay cells.
 
 9 Not checked
 =============
