@@ -629,8 +629,9 @@ The trial synthesis gave about 5,200 um\ :sup:`2` of cells with scan, so the
 outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
 core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
 floorplan. The clock tree and the hold repair bring the routed tile to
-58.4%. These are the frozen outline's figures, measured by the tile's whole
-sign-off in run tile-16-signoff (Runs, Section 1).
+57.5%. These are the frozen outline's figures, measured by the tile's whole
+sign-off in run tile-17-signoff (Runs, Section 1), whose layout is the
+release's.
 
 The forward path runs from south to north in bands. The beat FIFO and route
 setup lie along the south edge under the ``bcast_*`` pins, followed by the
@@ -673,7 +674,7 @@ With the frozen tile, positions on the 0.432 um site step give a pitch of
 134.352 um, channels of 9.936 um and tile k at x = 5.184 + 134.352k um. The
 die is 1,075.248 x 136.080 um (146,320 um\ :sup:`2`): the spine's 47.52 um,
 the tile band, one spare row and the strip's 16 rows (4.32 um). Run
-top-08-signoff (Runs, Section 1) measured these figures, with 61.0% of the
+top-09-signoff (Runs, Section 1) measured these figures, with 60.6% of the
 core covered by the tiles and the top's own cells.
 
 The spine height is set by its busiest cut, between a quarter point and the

@@ -61,6 +61,8 @@ clock-02 tile cand3     2026-12-23  cdf8f48      tile    final        +71.2   0 
 clock-02 top M12        2026-12-23  cdf8f48      top     final        +18.8   0       +11.6  -            0     4,660   36,080
 tile-17-signoff         2026-12-23  cdf8f48      tile    sign-off     +75.6   0       +6.6   -            0     5,852   35,479
 top-09-signoff          2026-12-23  cdf8f48      top     sign-off     +25.3   0       +2.7   -            0     4,660   36,080
+tile-18-release         2026-12-23  2ea11fa      tile    release      +75.6   0       +6.6   -            0     5,852   35,479
+top-10-release          2026-12-23  2ea11fa      top     release      +25.3   0       +2.7   -            0     4,660   36,080
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the

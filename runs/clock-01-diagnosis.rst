@@ -55,22 +55,22 @@ Each hold delay cell is classed by the worst hold path through it. The
 classes at FF, the binding corner, are given in the following table with
 the slack that those paths kept once extracted, in ps.
 
-==========================  =====  =========  ===========  ============
-Class                       Cells  Endpoints  Min slack    Median slack
-==========================  =====  =========  ===========  ============
-Tile: broadcast, table      916    678        19.3         32.7
-Tile: PE return inputs      856    600        19.7         31.8
-Tile: register to register  628    581        12.4         24.4
-Tile: scan shift            453    435        11.0         23.3
-Tile: other inputs          12     11         28.5         32.2
-Top: PE return inputs       3,379  3,052      17.5         30.2
-Top: PE destination outputs 2,366  1,203      35.6         86.0
-Top: stream inputs          2,084  625        44.0         63.3
-Top: register to register   835    453        24.1         52.7
-Top: PE ready in and out    389    223        17.3         29.7
-Top: scan shift and enable  111    72         7.5          41.5
-Top: other ports            104    101        8.1          30.5
-==========================  =====  =========  ===========  ============
+===========================  =====  =========  =========  ============
+Class                        Cells  Endpoints  Min slack  Median slack
+===========================  =====  =========  =========  ============
+Tile: broadcast, table       916    678        19.3       32.7
+Tile: PE return inputs       856    600        19.7       31.8
+Tile: register to register   628    581        12.4       24.4
+Tile: scan shift             453    435        11.0       23.3
+Tile: other inputs           12     11         28.5       32.2
+Top: PE return inputs        3,379  3,052      17.5       30.2
+Top: PE destination outputs  2,366  1,203      35.6       86.0
+Top: stream inputs           2,084  625        44.0       63.3
+Top: register to register    835    453        24.1       52.7
+Top: PE ready in and out     389    223        17.3       29.7
+Top: scan shift and enable   111    72         7.5        41.5
+Top: other ports             104    101        8.1        30.5
+===========================  =====  =========  =========  ============
 
 A delay cell is about 10 to 25 ps at FF, so most of these paths keep more
 than one cell's worth of hold. At the top, 2,096 of the 2,366 cells on PE

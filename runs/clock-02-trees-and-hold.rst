@@ -24,28 +24,28 @@ extraction, setup at SS and hold at the worse corner, in ps.
 The tile's runs are given in the following table. Each changed the run
 above it unless the change says otherwise.
 
-====  ===============================================  =======  ====  =====  =====  ======
-Run   Change                                           Latency  Skew  Setup  Hold   Cells
-====  ===============================================  =======  ====  =====  =====  ======
-base  tile-16 layout                                   207.4    30.8  +57.6  +8.4   2,865
-cD    gates copied by the builder, sized, SLVT tree    158.3    25.1  +101.4 +9.2   2,771
-cH    gates sized only, SLVT tree                      164.0    18.4  +85.7  +8.2   2,274
-s60   own copies of gates over 60 um, sized, SLVT      156.7    21.1  +93.1  +7.7   2,322
-s60L  s60 with LVT gates                               170.9    19.4  +80.8  +8.0   2,504
-s60LL s60 all LVT                                      187.7    23.8  +78.0  +5.6   2,597
-k20   s60 with a skew bound of 20 ps (commit b93998c)  174.3    15.5  +92.4  +9.8   2,302
-B     k20, hold only on extracted wires, margin 12     174.3    15.5  +91.1  +11.8  2,230
-C     B with margin 6                                  174.3    15.5  +91.0  +7.7   1,783
-D     C with a skew bound of 30 ps                     156.5    22.5  +95.2  +8.5   1,801
-E6    D, only ends that miss the margin padded         156.5    22.5  +72.1  +6.1   1,220
-E12   E6 with margin 12                                156.5    22.5  +50.3  +12.0  1,754
-G     E12 with a skew bound of 20 ps                   174.3    15.5  +32.2  +10.8  1,604
-H     G keeping 60 ps of setup in the repair           174.3    15.5  +65.3  +10.5  1,605
-I     H with margin 10                                 174.3    15.5  +65.2  +8.8   1,394
-cand1 H with margin 11, make, 14 threads               173.9    15.9  +65.2  +10.3  1,491
-cand2 cand1 with a skew bound of 30 ps                 156.5    22.5  +71.6  +11.1  1,612
-cand3 cand2 with margin 10                             156.5    22.5  +71.2  +10.1  1,476
-====  ===============================================  =======  ====  =====  =====  ======
+=====  ===============================================  =======  ====  ======  =====  =====
+Run    Change                                           Latency  Skew  Setup   Hold   Cells
+=====  ===============================================  =======  ====  ======  =====  =====
+base   tile-16 layout                                   207.4    30.8  +57.6   +8.4   2,865
+cD     gates copied by the builder, sized, SLVT tree    158.3    25.1  +101.4  +9.2   2,771
+cH     gates sized only, SLVT tree                      164.0    18.4  +85.7   +8.2   2,274
+s60    own copies of gates over 60 um, sized, SLVT      156.7    21.1  +93.1   +7.7   2,322
+s60L   s60 with LVT gates                               170.9    19.4  +80.8   +8.0   2,504
+s60LL  s60 all LVT                                      187.7    23.8  +78.0   +5.6   2,597
+k20    s60 with a skew bound of 20 ps (commit b93998c)  174.3    15.5  +92.4   +9.8   2,302
+B      k20, hold only on extracted wires, margin 12     174.3    15.5  +91.1   +11.8  2,230
+C      B with margin 6                                  174.3    15.5  +91.0   +7.7   1,783
+D      C with a skew bound of 30 ps                     156.5    22.5  +95.2   +8.5   1,801
+E6     D, only ends that miss the margin padded         156.5    22.5  +72.1   +6.1   1,220
+E12    E6 with margin 12                                156.5    22.5  +50.3   +12.0  1,754
+G      E12 with a skew bound of 20 ps                   174.3    15.5  +32.2   +10.8  1,604
+H      G keeping 60 ps of setup in the repair           174.3    15.5  +65.3   +10.5  1,605
+I      H with margin 10                                 174.3    15.5  +65.2   +8.8   1,394
+cand1  H with margin 11, make, 14 threads               173.9    15.9  +65.2   +10.3  1,491
+cand2  cand1 with a skew bound of 30 ps                 156.5    22.5  +71.6   +11.1  1,612
+cand3  cand2 with margin 10                             156.5    22.5  +71.2   +10.1  1,476
+=====  ===============================================  =======  ====  ======  =====  =====
 
 Runs B to I reused the clock tree of k20 or of D, and their latency and
 skew are that tree's.
