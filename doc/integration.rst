@@ -680,16 +680,23 @@ after a core reset are 0.
        b0 <= c < b16, and goes to PE p, the count of b1 to b15 at most c.
    * - 17
      - ``serialized_beats``
-     - read only
+     - read, write clears
      - Beats serialized because their destinations were out of lane order
    * - 18
      - ``pass_ends``
-     - read only
+     - read, write clears
      - End-of-pass beats
    * - 19 to 31
      - reserved
      - read only
      - Reads return 0 and writes are ignored
+
+A write to either counter clears it, whatever the data, and leaves the other
+counter. This is the one change of Release 1.1. A beat counted at the edge of
+the clear is counted after it. A read and a clear are two accesses, so for
+exact counts per pass software stops the stream after the end-of-pass beat,
+waits for the pass's marker at the gather output, and then reads and clears
+the counters (Salvia-SGX Interfaces, Section 7.6).
 
 There is no broadcast address, so a full load takes 17 writes for each tile,
 136 in all. ``stream_busy`` is high while the stream input or skid register

@@ -373,13 +373,13 @@ are those after a core reset. A register reset does not change them.
      - Boundaries b0 to b16 of the route setup
    * - 17
      - ``serialized_beats``
-     - read only
+     - read, write clears
      - 16'h0000
      - Beats that the tile serialized because the destinations of their
        hitting lanes were out of lane order
    * - 18
      - ``pass_ends``
-     - read only
+     - read, write clears
      - 16'h0000
      - End-of-pass beats
    * - 19 to 31
@@ -388,9 +388,15 @@ are those after a core reset. A register reset does not change them.
      - 16'h0000
      - Reads return 0 and writes are ignored
 
-The two counters count each beat once, by the time the beat leaves the route
-register. They saturate at 16'hFFFF and are cleared only by a core reset. A
-read during traffic returns the count at one edge during the access.
+The two counters count each beat once, and saturate at 16'hFFFF. A counter
+counts a beat at the edge after the one at which the beat leaves the route
+register, that is, the edge after its last lane or its end-of-pass token
+enters the network input register. A core reset clears both. A write to
+either counter clears that counter and leaves the other, whatever the written
+data, so that software can clear the counts between inference passes without
+a core reset, which would also clear the boundaries. A register reset leaves
+both counters unchanged. A read during traffic returns the count at one edge
+during the access. The clear was added in Release 1.1 (Section 7.6).
 
 The registers of the top are given in the following table.
 
@@ -415,7 +421,7 @@ The registers of the top are given in the following table.
      - Bit 0 is ``stream_busy`` (Section 7.3). Bits 15 to 1 read 0.
 
 Every access is acknowledged. A write to a read-only or reserved address is
-ignored.
+ignored, and a write to a counter clears it.
 
 7.3 Stream busy and table writes
 --------------------------------
@@ -484,6 +490,58 @@ of exactly two cycles, edge B+2 is edge S, so ``reg_ack`` of an access made
 before the reset can still be high in the first cycle after ``reg_rst_n``
 rises. As in Section 7.1, the host raises its next request only once
 ``reg_ack`` is low.
+
+7.6 Counter clear
+-----------------
+
+A write to ``serialized_beats`` or ``pass_ends`` raises ``tbl_we`` of its tile
+at exactly one sample edge, as every write to a tile register does (Section
+10.3). The counter is cleared at the edge at which the tile performs the
+write, and a beat that the counter counts at that same edge is counted after
+the clear. The counter then reads 1, so no beat counted at or after the edge
+of the clear is lost. A clear of a saturated counter leaves 16'h0000, or
+16'h0001 with a beat at the same edge. A clear leaves the other counter and
+the other tiles unchanged.
+
+For the host the clear takes place at one edge after the request is sampled
+and before ``reg_ack`` rises. Every beat accepted on the stream after
+``reg_ack`` of the clear has risen is counted in the new value. A beat
+accepted earlier that has not been counted when ``reg_req`` rises may be
+counted before or after the clear, and which one is free.
+
+A read and a clear are two accesses, and a beat counted between the edges
+of the two is in neither value. ``stream_busy`` low does not mean that every
+beat is counted, because a beat that has passed its compare register can
+still wait in the route register behind a stalled PE. Software that needs
+the exact count of each pass therefore stops the stream after the
+end-of-pass beat of the pass, and waits until the marker of that pass has
+left the gather output. Every beat of the pass has then been counted in every
+tile, since a PE returns its marker only after it has taken the token, and
+the token is counted one edge after it leaves the route register. Software
+then reads the counters, clears them and resumes the stream.
+
+A clear whose handshake overlaps a core reset follows Section 7.4. The core
+side starts no access while the core reset is active, and an access that it
+started is performed again after the reset. The counter then holds the beats
+counted at or after one edge between edge U+1 of Section 10.4 and the rise of
+``reg_ack``. ``serialized_beats`` reads 0 until the boundaries are loaded
+again, because no lane hits with the boundaries at 0. An end-of-pass beat
+accepted after the core reset and before ``reg_ack`` rises may or may not be
+counted in ``pass_ends``. A clear whose ``reg_ack`` rises before ``rst_n``
+falls is overtaken by the reset, which gives the same value. The same holds
+for a clear raised in the first cycle after ``rst_n`` rises.
+
+A register reset does not change the counters. A clear in progress when it
+begins either took place, and the counter holds the beats counted since the
+edge of the clear, or did not, and the counter holds its earlier count and
+the beats since. A clear whose request is still high at edge S+2 of Section
+7.5 is performed once after the reset, possibly for the second time, and the
+counter then holds the beats counted since that clear. Software that needs
+the clear repeats it after the reset.
+
+The clear is a late change, made in Release 1.1 on the routed tile of Release
+1.0. Before it, the tile ignored a write to either counter, and only a core
+reset cleared them.
 
 8 Core reset
 ============
@@ -662,10 +720,20 @@ order, and then exactly one marker with coordinate 16'hFFFF and partial sum
 
 The tile samples ``tbl_we``, ``tbl_addr`` and ``tbl_wdata`` at its south edge
 at every edge. If ``tbl_we`` was sampled high at edge n and ``tbl_addr`` was 0
-to 16, the addressed boundary takes ``tbl_wdata`` at edge n+1. At edge n+1
-``tbl_rdata`` also loads the register addressed at edge n, with its value
-before any write at the same edge. A read that follows a write to the same
-register by one cycle therefore returns the new value. Each edge that samples
+to 16, the addressed boundary takes ``tbl_wdata`` at edge n+1. If
+``tbl_addr`` was 17 or 18, that counter is cleared at edge n+1 instead and
+``tbl_wdata`` is ignored. A beat counted at edge n+1 is counted after the
+clear, so the counter reads 1 after that edge. At edge n+1 ``tbl_rdata`` also
+loads the register addressed at edge n, with its value before any write,
+clear or count at the same edge. A read that follows a write to the same
+register by one cycle therefore returns the new value, and one that follows a
+clear returns 0, or 1 when a beat was counted at the edge of the clear.
+
+The top raises ``tbl_we`` of tile k for exactly one sample edge each time it
+performs a write to a tile register 32k + r, for every r from 0 to 31, with
+``tbl_we`` of every other tile low. A write to 0x100 to 0x1FF raises no
+``tbl_we``. A write that is performed again after a core reset (Section 7.4)
+raises it once more. Each edge that samples
 ``tbl_we`` high writes once. The registers and their reset values are those of
 Section 7.2.
 

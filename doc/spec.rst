@@ -290,7 +290,7 @@ order flag is clear, the lanes granted in one cycle go to strictly increasing
 ports, because each port takes one lane and the destinations do not decrease
 with lane index. A beat whose order flag is set is serialized. It is granted
 one lane per cycle, lowest pending lane first, and counted in the tile's
-``serialized_beats`` register.
+``serialized_beats`` register (Salvia-SGX Interfaces, Section 7.2).
 In both cases a PE receives the nonzeros of a beat in lane order and the beats
 in stream order.
 
@@ -987,3 +987,34 @@ The risks are listed in the following table with the run that judges each.
 The RTL is frozen (Section 2), and the outline of each level is one of the
 sign-off limits. Figures in this specification that depend on layout name
 the run that measured them, and the records of those runs give the detail.
+
+19 Late changes
+===============
+
+19.1 Counter clear (Release 1.1)
+--------------------------------
+
+Release 1.0 cleared the tile counters ``serialized_beats`` and ``pass_ends``
+only by a core reset, which also clears the boundary tables. Software clears
+the counts between inference passes, so in Release 1.1 a write to either
+counter clears that counter, whatever the written data. The other counter,
+the boundaries, the address map, the ports, the pins and the clocks are
+unchanged, and no register is added. Saturation at 16'hFFFF, the clear by a
+core reset and the register reset that leaves both counters are kept.
+
+The tile performs the clear at the edge at which it would perform a boundary
+write, one edge after it samples ``tbl_we``. A beat counted at that same edge
+is counted after the clear, so the counter reads 1 and no beat is lost. The
+read register keeps its rule of taking the value ahead of a write on the same
+edge, so a read one cycle after the clear returns 0, or 1 when a beat was
+counted at the edge of the clear. A counter counts a beat one edge after the
+beat leaves the route register. The Salvia-SGX Interfaces document gives the
+outcome for the host, the procedure for exact counts per pass and the
+outcome with the resets in its Sections 7.2, 7.6 and 10.3.
+
+The change is made as an ECO on the routed tile of Release 1.0. The frozen
+RTL and layout scripts stay as they are, so that the build still makes the
+Release 1.0 databases. The change to the RTL and to the testbench is a patch
+that the build applies to a copy, and the ECO stage takes the resynthesized
+logic of the two counters into the routed tile. The top's own layout is not
+changed, and it is signed off with the views of the changed tile.
