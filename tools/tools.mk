@@ -26,12 +26,15 @@ SS_LIBS       := $(SS_LVT_LIBS) $(call ss_libs,SLVT)
 SYNTH_VT      ?= LVT
 SYNTH_EFFORT  ?= medium
 
-synthesize = mkdir -p $(BUILD)/$(1) && \
-  SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
+synthesize = $(call synthesize_in,$(1),$(BUILD)/$(1),$(RTL))
+
+# $(call synthesize_in,LEVEL,OUT_DIR,RTL): the same settings on other sources
+synthesize_in = mkdir -p $(2) && \
+  SYNTH_RTL="$(3)" SYNTH_SDC=constraints/$(1)_func.sdc SYNTH_THREADS=$(THREADS) SYNTH_VT="$(SYNTH_VT)" \
   SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES="$($(1).blackboxes)" \
   SYNTH_EXTRA_LIBS="$($(1).synth_views)" \
-  $(SYNTH_TOOL) tools/synth.tcl $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 \
-  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+  $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Layout: $(call layout,LEVEL,SCRIPT,LOG)
@@ -40,17 +43,23 @@ synthesize = mkdir -p $(BUILD)/$(1) && \
 # tools/layout_LEVEL.tcl; its stages source them once the database is open.
 layout_settings = $(wildcard tools/layout_$(1).tcl)
 
-layout = FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
-  FLOW_NETLIST=$(BUILD)/$(1)/synth.v FLOW_TOOL_SETTINGS="$(call layout_settings,$(1))" \
-  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(2) > $(3) 2>&1 \
-  || { tail -20 $(3); exit 1; }
+layout = $(call layout_in,$(1),$(BUILD)/$(1),$(2),$(3))
+
+# $(call layout_in,LEVEL,DIR,SCRIPT,LOG): a level's script on another folder
+layout_in = FLOW_LEVEL=$(1) FLOW_DIR=$(2) FLOW_SDC=constraints/$(1)_func.sdc \
+  FLOW_NETLIST=$(2)/synth.v FLOW_TOOL_SETTINGS="$(call layout_settings,$(1))" \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(3) > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Timing views: $(call views,LEVEL,CORNER)
 # ----------------------------------------------------------------------------
-views = VIEW_CORNER=$(2) FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)/$(1) FLOW_SDC=constraints/$(1)_func.sdc \
+views = $(call views_in,$(1),$(2),$(BUILD)/$(1))
+
+# $(call views_in,LEVEL,CORNER,DIR)
+views_in = VIEW_CORNER=$(2) FLOW_LEVEL=$(1) FLOW_DIR=$(3) FLOW_SDC=constraints/$(1)_func.sdc \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/common/views.tcl \
-  > $(BUILD)/$(1)/views_$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/views_$(2).log; exit 1; }
+  > $(3)/views_$(2).log 2>&1 || { tail -20 $(3)/views_$(2).log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Picture: $(call picture,DEF,PNG,BLOCK_LEFS)
