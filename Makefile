@@ -100,7 +100,7 @@ block_views      = $(foreach block,$($(1).blocks),$(BUILD)/$(block)/views/$(bloc
 block_views_done = $(foreach block,$($(1).blocks),$(BUILD)/$(block)/views/ss.done \
                      $(BUILD)/$(block)/views/ff.done)
 
-level_helpers = $(filter-out $(foreach stage,$($(1).stages),flow/$(1)/$(stage).tcl),\
+level_helpers = $(filter-out $(foreach stage,$($(1).stages) eco,flow/$(1)/$(stage).tcl),\
                   $(wildcard flow/$(1)/*.tcl))
 stage_inputs  = synth.v $(addsuffix .odb,$(filter-out $(lastword $($(1).stages)),$($(1).stages)))
 
@@ -172,6 +172,99 @@ congestion: $(BUILD)/$(TOP)/congestion.png
 ifeq ($(LEVEL),$(TOP))
 final: $(BUILD)/$(TOP)/$(TOP).bumps.toml $(BUILD)/$(TOP)/congestion.png
 endif
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# The frozen RTL and layout scripts still build the Release 1.0 databases. A
+# late change is a set of patches in eco/NAME, applied to a copy of the RTL
+# and the testbench. The ECO stage takes the resynthesized cones of the
+# registers that eco/NAME/registers.txt names into the routed tile. The top's
+# own layout is not changed, and its GDS is merged again with the changed
+# tile. $(ECO_DIR) then holds both levels as they are released.
+.PHONY: eco eco-source eco-start-check eco-start-check-fault eco-ir-alignment
+
+ECO          := counter_clear
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES   = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_TILE     := $(ECO_DIR)/$(TILE)
+ECO_TOP      := $(ECO_DIR)/$(TOP)
+
+$(ECO_SRC)/patched: $(RTL) $(wildcard tb/*.sv) $(wildcard eco/$(ECO)/*)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+eco-source: $(ECO_SRC)/patched
+
+# Synthesis with the release's settings
+$(ECO_TILE)/synth.v: $(ECO_SRC)/patched FORCE
+	$(call if_changed,$(ECO_TILE)/synth.key,\
+	  $(ECO_RTL) tools/synth.tcl flow/common/cells.tcl constraints/$(TILE)_*.sdc,\
+	  vt=$(SYNTH_VT) effort=$(SYNTH_EFFORT),\
+	  $@,$(call synthesize_in,$(TILE),$(ECO_TILE),$(ECO_RTL)))
+
+# Cones of the changed registers in the new netlist
+$(ECO_TILE)/cones.tcl: $(ECO_TILE)/synth.v eco/$(ECO)/registers.txt scripts/eco_cones.py
+	python3 scripts/eco_cones.py --netlist $< --registers eco/$(ECO)/registers.txt \
+	  $(addprefix --liberty ,$(SS_LIBS)) --prefix $(ECO) --output $@
+
+# The patch on the routed tile
+$(ECO_TILE)/final.odb: $(BUILD)/$(TILE)/final.odb $(ECO_TILE)/cones.tcl FORCE
+	$(call if_changed,$(ECO_TILE)/final.key,\
+	  $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TILE)/final.spef $(ECO_TILE)/cones.tcl $(COMMON_TCL) \
+	  flow/$(TILE)/eco.tcl constraints/$(TILE)_*.sdc \
+	  $(call layout_settings,$(TILE)),,\
+	  $@,ECO_START=$(BUILD)/$(TILE) ECO_NAME=$(ECO) \
+	  $(call layout_in,$(TILE),$(ECO_TILE),flow/$(TILE)/eco.tcl,$(ECO_TILE)/eco.log))
+
+$(ECO_TILE)/views/%.done: $(ECO_TILE)/final.odb flow/common/views.tcl constraints/$(TILE)_func.sdc
+	$(call views_in,$(TILE),$*,$(ECO_TILE))
+	touch $@
+
+# The top as built, its GDS merged with the changed tile. The final DEF is
+# a copy, since sign-off compares it with the original as its frozen start.
+$(ECO_TOP)/linked: $(BUILD)/$(TOP)/final.odb
+	mkdir -p $(ECO_TOP)
+	for file in $(filter-out %/final.gds %/final.def %.key,$(wildcard $(BUILD)/$(TOP)/*)); do \
+	  [ -f $$file ] && ln -sfn ../../$(TOP)/$$(basename $$file) $(ECO_TOP)/$$(basename $$file); \
+	done; true
+	cp $(BUILD)/$(TOP)/final.def $(ECO_TOP)/final.def
+	touch $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/linked $(ECO_TILE)/final.gds $(ECO_TILE)/views/ss.done flow/common/gds.py
+	$(call stream_gds,$(ECO_TOP)/final.def,$@,\
+	  --lef $(ECO_TILE)/views/$(TILE).lef --block $(ECO_TILE)/final.gds)
+
+# The start databases must be those that Release 1.0 signed off. The hashes
+# of their DEF files are copied from the inputs of its sign-off reports.
+eco-start-check: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+	cd $(BUILD) && sha256sum --strict -c $(abspath eco/$(ECO)/start.sha256)
+
+# A start DEF with one component moved, which the check must find
+eco-start-check-fault: $(BUILD)/$(TILE)/final.odb
+	@dir=$(ECO_DIR)/start-fault; rm -rf $$dir; mkdir -p $$dir/$(TILE) $$dir/$(TOP); \
+	sed '0,/ PLACED ( [0-9]* / s/ PLACED ( \([0-9]*\) / PLACED ( 1\1 /' $(BUILD)/$(TILE)/final.def \
+	  > $$dir/$(TILE)/final.def; \
+	ln -s $(abspath $(BUILD))/$(TOP)/final.def $$dir/$(TOP)/final.def; \
+	if ( cd $$dir && sha256sum --strict -c $(abspath eco/$(ECO)/start.sha256) ) > $$dir/fault.log 2>&1; then \
+	  echo "moved cell: not found"; exit 1; \
+	fi; \
+	cat $$dir/fault.log; \
+	grep -q '^$(TILE)/final.def: FAILED$$' $$dir/fault.log || { echo "moved cell: failed for another reason"; exit 1; }
+
+# Static drop of the top with the changed tile, the bump map moved as for
+# Release 1.0
+eco-ir-alignment: $(ECO_TOP)/linked
+	python3 scripts/ir_alignment.py --config signoff/$(TOP)_eco.toml --def $(ECO_TOP)/final.def \
+	  --work $(ECO_TOP)/ir --threads $(THREADS)
+
+eco: $(ECO_TILE)/final.odb $(ECO_TILE)/final.gds $(ECO_TILE)/final.png \
+     $(foreach corner,ss ff tt,$(ECO_TILE)/views/$(corner).done) $(ECO_TOP)/final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -417,7 +510,7 @@ census:
 # the same layouts, and a manifest of each level. The read-back then opens
 # every view: netlists, LEF, Liberty, SPEF and SDC in the timer, one session
 # a level, and the GDS in KLayout. A missing or unreadable view fails.
-.PHONY: handoff handoff-fault
+.PHONY: handoff handoff-build handoff-fault
 
 HANDOFF_DIR   ?= $(BUILD)/handoff
 SIGNOFF_DIR   ?= $(BUILD)/signoff
@@ -432,14 +525,24 @@ handoff_check = mkdir -p $(1)/logs && status=0; \
       || status=1;) \
   echo "HANDOFF $$( [ $$status -eq 0 ] && echo PASS || echo FAIL) $(1)"; exit $$status
 
+# Release 1.1 hands off the ECO'd tile and the top with it, from the ECO's
+# build folder and the sign-off runs of the ECO configurations.
+RUN_SUFFIX    ?=
+RUN_BUILD     ?= build
+
 handoff:
+	$(MAKE) BUILD=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  ALIGNMENT_DIR=$(ECO_TOP)/ir RUN_SUFFIX=_eco RUN_BUILD=build/eco handoff-build
+
+handoff-build:
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_WORK)/$(TILE) $(HANDOFF_WORK)/$(TOP)
 	$(foreach level,$(TILE) $(TOP),\
 	  $(call handoff_netlist,$(BUILD)/$(level)/final.odb,$(HANDOFF_WORK)/$(level)/$(level)_physical.v);)
 	$(foreach corner,ss ff tt,$(call handoff_views,$(TOP),$(corner),$(HANDOFF_WORK)/$(TOP));)
 	@status=0; \
 	python3 scripts/handoff.py --build $(BUILD) --signoff $(SIGNOFF_DIR) --alignment $(ALIGNMENT_DIR) \
-	  --work $(HANDOFF_WORK) --output $(HANDOFF_DIR) || status=1; \
+	  --work $(HANDOFF_WORK) --output $(HANDOFF_DIR) --run-suffix "$(RUN_SUFFIX)" --run-build $(RUN_BUILD) \
+	  || status=1; \
 	( $(call handoff_check,$(HANDOFF_DIR)) ) || status=1; \
 	exit $$status
 
@@ -457,15 +560,18 @@ handoff-fault: FORCE
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Both levels to GDS, the tile first since the top reads its views and its
-# sign-off run's power, then every project script. A failing step does not
-# stop the ones after it, and the target fails at the end. A release is the
-# same run under the release bars, at which nothing may stand open. It
-# compares its figures with the record that the last make signoff wrote, so
-# it does not record them itself.
+# Release 1.1: both levels of Release 1.0 to GDS, held to the databases that
+# Release 1.0 signed off, then the ECO, the sign-off of the changed tile and
+# of the top with it, and every project script on the released levels. The
+# tile goes first, since the top reads its views and its sign-off run's
+# power. A failing step does not stop the ones after it, and the target
+# fails at the end. A release is the same run under the release bars, at
+# which nothing may stand open. It compares its figures with the record that
+# the last make signoff wrote, so it does not record them itself.
 .PHONY: signoff release
 
 SIGNOFF_FLAGS ?= --record
+ECO_SCRIPTS   := flat-timing level-figures scan-sim xprop
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -473,11 +579,16 @@ release:
 signoff:
 	@status=0; \
 	$(MAKE) LEVEL=$(TILE) final views || status=1; \
-	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) LEVEL=$(TOP) final || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in signoff-scripts scan-sim xprop ir-alignment; do \
-	  $(MAKE) $$target || { echo "$$target: FAIL"; status=1; }; \
+	$(MAKE) eco-start-check || status=1; \
+	$(MAKE) eco || status=1; \
+	signoff run signoff/$(TILE)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(ECO_SCRIPTS); do \
+	  $(MAKE) BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" $$target || { echo "$$target: FAIL"; status=1; }; \
+	done; \
+	for target in floorplan-check eco-ir-alignment; do \
+	  $(MAKE) LEVEL=$(TOP) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	echo "make signoff $(SIGNOFF_FLAGS): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
@@ -489,14 +600,17 @@ ci: ci-layout ci-function
 
 ci-layout:
 	$(MAKE) LEVEL=$(TILE) synth place check equiv floorplan-check early
-	$(MAKE) LEVEL=$(TOP) synth early-synth xprop-$(TOP)
+	$(MAKE) LEVEL=$(TOP) synth early-synth
+	$(MAKE) $(ECO_TILE)/cones.tcl
+	$(MAKE) RTL="$(ECO_RTL)" xprop-$(TOP)
 
-# The bench at both levels; coverage and mutants once, at the top, whose
-# RTL holds every module of the tile too
-ci-function:
-	signoff run signoff/$(TILE).toml --only lock,design,bench \
+# The bench of Release 1.1 at both levels, on the patched copy of the RTL
+# and the testbench; coverage and mutants once, at the top, whose RTL holds
+# every module of the tile too
+ci-function: eco-source
+	signoff run signoff/$(TILE)_eco.toml --only lock,design,bench \
 	  --out $(BUILD)/signoff/ci-$(TILE) -j $(THREADS)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci-$(TOP) -j $(THREADS)
 
 clean:

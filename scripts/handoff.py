@@ -32,6 +32,8 @@ parser.add_argument("--signoff", required=True, help="folder of the sign-off run
 parser.add_argument("--alignment", required=True, help="folder of the bump alignment runs")
 parser.add_argument("--work", required=True, help="netlists and views written for the hand-off")
 parser.add_argument("--output", required=True)
+parser.add_argument("--run-suffix", default="", help="sign-off runs are named LEVEL and this")
+parser.add_argument("--run-build", default="build", help="build folder as the runs name their inputs")
 args = parser.parse_args()
 
 problems = []
@@ -149,7 +151,7 @@ def write(level, name, text, stage):
     rows[level].append((name, stage, "", ""))
 
 
-reports = {level: signoff_report(os.path.join(args.signoff, level)) for level in LEVELS}
+reports = {level: signoff_report(os.path.join(args.signoff, level + args.run_suffix)) for level in LEVELS}
 matched = {}
 
 for level in LEVELS:
@@ -166,14 +168,14 @@ for level in LEVELS:
              "sourced by both modes" if mode == "common" else f"mode {mode}")
 
     # The run's report must name this very layout
-    matched[level] = same_input(reports[level], f"build/{level}/final.def", f"{build}/final.def",
+    matched[level] = same_input(reports[level], f"{args.run_build}/{level}/final.def", f"{build}/final.def",
                                 f"sign-off run of {level}")
 
 # Tile views: exactly the ones that the top's sign-off read
 for name in [f"{TILE}.lef"] + [f"{TILE}_{corner}.lib" for corner in ["ss", "ff", "tt"]]:
     source = os.path.join(args.build, TILE, "views", name)
     take(TILE, name, source, "views", f"read by the top's sign-off run")
-    same_input(reports[TOP], f"build/{TILE}/views/{name}", source, f"top's sign-off run, tile view")
+    same_input(reports[TOP], f"{args.run_build}/{TILE}/views/{name}", source, f"top's sign-off run, tile view")
 
 for name in [f"{TOP}.lef"] + [f"{TOP}_{corner}.lib" for corner in ["ss", "ff", "tt"]]:
     take(TOP, name, os.path.join(args.work, TOP, name), "handoff views", "one corner a session")
@@ -185,7 +187,7 @@ for name in [f"{TOP}.lef"] + [f"{TOP}_{corner}.lib" for corner in ["ss", "ff", "
 # fraction of time high for every pin, over the workload's steady window.
 power = {}
 for level in LEVELS:
-    folder = os.path.join(args.signoff, level)
+    folder = os.path.join(args.signoff, level + args.run_suffix)
     take(level, f"power/{level}_activity.tcl", f"{folder}/activity/activity.tcl", "sign-off activity",
          "pin activity of the workload run")
     take(level, f"power/{level}_workload.log", f"{folder}/activity/run.log", "sign-off activity",
@@ -232,7 +234,7 @@ for level in LEVELS:
 # ----------------------------------------------------------------------------
 drops = {}
 for level in LEVELS:
-    folder = os.path.join(args.signoff, level, "ir")
+    folder = os.path.join(args.signoff, level + args.run_suffix, "ir")
     drops[level] = {}
     for rail in RAILS:
         for suffix in ["voltage.csv", "current.csv", "log"]:
@@ -256,7 +258,7 @@ for label in labels:
     take(TOP, f"ir/alignment/{label}.toml", f"{args.alignment}/{label}.toml", "ir-alignment",
          "feed points of the moved map")
     run = os.path.join(args.signoff, label)
-    matched[label] = same_input(signoff_report(run), f"build/{TOP}/final.def",
+    matched[label] = same_input(signoff_report(run), f"{args.run_build}/{TOP}/final.def",
                                 os.path.join(args.build, TOP, "final.def"), f"bump map run {label}")
     maps[label] = {}
     for rail in RAILS:
