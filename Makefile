@@ -182,7 +182,7 @@ endif
 # registers that eco/NAME/registers.txt names into the routed tile. The top's
 # own layout is not changed, and its GDS is merged again with the changed
 # tile. $(ECO_DIR) then holds both levels as they are released.
-.PHONY: eco eco-source eco-start-check eco-start-check-fault eco-ir-alignment
+.PHONY: eco eco-source eco-start-check eco-start-check-fault eco-ir-alignment eco-equiv equiv-netlist
 
 ECO          := counter_clear
 ECO_DIR      := $(BUILD)/eco
@@ -257,6 +257,14 @@ eco-start-check-fault: $(BUILD)/$(TILE)/final.odb
 	cat $$dir/fault.log; \
 	grep -q '^$(TILE)/final.def: FAILED$$' $$dir/fault.log || { echo "moved cell: failed for another reason"; exit 1; }
 
+# The patched tile's final netlist against the changed RTL, in functional
+# mode, as the placed netlist is proved in CI
+eco-equiv: $(ECO_TILE)/final.odb
+	@$(MAKE) BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" LEVEL=$(TILE) NETLIST=$(ECO_TILE)/final.v equiv-netlist
+
+equiv-netlist:
+	@$(call equivalence,$(LEVEL),$(NETLIST))
+
 # Static drop of the top with the changed tile, the bump map moved as for
 # Release 1.0
 eco-ir-alignment: $(ECO_TOP)/linked
@@ -265,6 +273,93 @@ eco-ir-alignment: $(ECO_TOP)/linked
 
 eco: $(ECO_TILE)/final.odb $(ECO_TILE)/final.gds $(ECO_TILE)/final.png \
      $(foreach corner,ss ff tt,$(ECO_TILE)/views/$(corner).done) $(ECO_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# ECO bench checks
+# ----------------------------------------------------------------------------
+# The runs of the clear on faulty copies of the RTL, and the bench with its
+# counter and table bus checkers bound into the design. Sign-off refuses a
+# bench that reaches inside the design, so the checkers run here only.
+.PHONY: eco-bench-checks eco-bench-fault
+
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+ECO_TILE_RTL  := sgx_icg sgx_sync sgx_rst_sync sgx_merge_node sgx_merge_tree sgx_beat_fifo \
+                 sgx_tile_regs sgx_route sgx_grant sgx_benes sgx_port_out sgx_tile
+ECO_TOP_RTL   := $(ECO_TILE_RTL) sgx_reset_pipe sgx_stream_in sgx_bcast sgx_act_pipe \
+                 sgx_regport_front sgx_regport_core sgx_regport sgx_top
+TOP_BENCH     := sgx_model_pkg.sv sgx_bench_pkg.sv sgx_tb.sv
+TILE_BENCH    := sgx_model_pkg.sv sgx_clear_tb.sv
+CHECKERS      := sgx_counter_checks.sv
+DESIGN_RUNS   := workload random,seed=1 gather_stall,seed=2 core_reset reg_reset handshake_reset \
+                 registers edges equal whole_pass pressure,seed=3 order
+PORT_CLEAR_RUNS := clear_idle clear_reset clear_window clear_procedure clear_decode clear_reset_phases
+TILE_CLEAR_RUNS := clear_traffic clear_saturated
+
+# $(call eco_bench_files,COPY,MODULES,BENCH_FILES)
+eco_bench_files = $(foreach module,$(2),$(ECO_BENCH_DIR)/$(1)/rtl/$(module).sv) \
+  $(addprefix $(ECO_SRC)/tb/,$(3)) +incdir+$(ECO_SRC)/tb
+
+# $(call eco_bench_copy,COPY,PATCHES): the frozen RTL with the patches given
+eco_bench_copy = rm -rf $(ECO_BENCH_DIR)/$(1) && mkdir -p $(ECO_BENCH_DIR)/$(1) && \
+  cp -r rtl $(ECO_BENCH_DIR)/$(1) && \
+  for patch in $(2); do patch -d $(ECO_BENCH_DIR)/$(1) -p1 -s < $$patch || exit 1; done && \
+  $(call cell_models,$(ECO_BENCH_DIR)/$(1)/cells.v,$(ECO_BENCH_DIR)/$(1)/rtl/sgx_icg.sv)
+
+# $(call eco_bench_run,COPY,BENCH,MODULES,BENCH_FILES,RUN): one run, which
+# must pass; a run such as random,seed=1 gives +test=random +seed=1
+eco_bench_log = $(ECO_BENCH_DIR)/$(1)/$(subst $(comma),_,$(2)).log
+eco_bench_run = $(call simulate,$(2),$(ECO_BENCH_DIR)/$(1)/cells.v $(call eco_bench_files,$(1),$(3),$(4)) \
+  +test=$(subst $(comma), +,$(5)) +period_ns=0.937,$(call eco_bench_log,$(1),$(5)),BENCH PASS)
+
+# $(call eco_bench_miss,COPY,BENCH,MODULES,BENCH_FILES,RUN,EXPECTED): one run,
+# which must fail with the message given
+eco_bench_miss = if ( $(call eco_bench_run,$(1),$(2),$(3),$(4),$(5)) ); then \
+    echo "$(1) $(5): not found"; exit 1; \
+  fi; \
+  found=$$(grep -m 1 '$(6)' $(call eco_bench_log,$(1),$(5))); \
+  [ -n "$$found" ] || { echo "$(1) $(5): failed for another reason"; \
+                        tail -5 $(call eco_bench_log,$(1),$(5)); exit 1; }; \
+  echo "$(1) $(5): $$found"
+
+# Every run of the design's bench and of the clear, with the checkers bound
+eco-bench-checks: $(ECO_SRC)/patched
+	@$(call eco_bench_copy,checked,eco/$(ECO)/rtl.patch)
+	@status=0; \
+	$(foreach run,$(DESIGN_RUNS) $(PORT_CLEAR_RUNS),\
+	  if ( $(call eco_bench_run,checked,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),$(run)) ); \
+	  then echo "$(run): PASS"; else echo "$(run): FAIL"; status=1; fi;) \
+	$(foreach run,$(TILE_CLEAR_RUNS),\
+	  if ( $(call eco_bench_run,checked,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),$(run)) ); \
+	  then echo "$(run): PASS"; else echo "$(run): FAIL"; status=1; fi;) \
+	exit $$status
+
+# Copies with one fault each, and the message that each run must fail with:
+#   Release 1.0 RTL     every run of the clear, each on its own checks
+#   lost beat at clear  the runs of the tile bench, and the counter checker
+#                       in clear_window
+#   tbl_we twice        the table bus checker in the runs of the register port
+# clear_idle and clear_reset cannot place a clear at a counted beat, and the
+# doubled strobe leaves every documented count, so those runs find the later
+# faults only through the checkers.
+eco-bench-fault: $(ECO_SRC)/patched
+	@$(call eco_bench_copy,release-1.0,)
+	@$(call eco_bench_copy,lost-beat,eco/$(ECO)/rtl.patch eco/$(ECO)/faults/lost_beat.patch)
+	@$(call eco_bench_copy,strobe-twice,eco/$(ECO)/rtl.patch eco/$(ECO)/faults/table_we_twice.patch)
+	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_idle,register 011 read)
+	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_reset,register 011 read)
+	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_window,outside)
+	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_procedure,expected 0000)
+	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_decode,expected 0000)
+	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_reset_phases,clear across a register reset)
+	@$(call eco_bench_miss,release-1.0,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_traffic,clear at a counted beat: register)
+	@$(call eco_bench_miss,release-1.0,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_saturated,clear of a saturated counter at a counted beat: register)
+	@$(call eco_bench_miss,lost-beat,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_traffic,clear at a counted beat: register)
+	@$(call eco_bench_miss,lost-beat,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_saturated,clear of a saturated counter at a counted beat: register)
+	@$(call eco_bench_miss,lost-beat,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_window,expected 0001)
+	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_window,at a second edge)
+	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_procedure,at a second edge)
+	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_decode,at a second edge)
+	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_reset_phases,at a second edge)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -42,7 +42,9 @@
       "build/eco/src/tb/sgx_bench_pkg.sv",
       "build/eco/src/tb/sgx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb/sgx_clear_review.svh"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -295,3 +295,120 @@ counts the beats that a tile had to serialize, not every beat out of
 coordinate order. The Salvia-SGX Interfaces document defines the register
 this way in its Section 7.2. In both cases a PE receives the nonzeros of a
 beat in lane order. No fault was found.
+
+4 Review of the counter clear (Release 1.1)
+===========================================
+
+In Release 1.1 a write to tile register 17 (``serialized_beats``) or 18
+(``pass_ends``) clears that counter, and the written data is ignored. A beat
+counted at the edge of the clear is counted after it, so the counter then
+reads 1. Before the change was laid out, it was worked through the rules of
+the register port from the Salvia-SGX Interfaces document alone, without the
+RTL. The cases were a clear in mid-traffic with reads
+around it, a clear at each phase of a core reset and of a register reset, a
+clear in the first cycle after each reset, a clear of a saturated counter, a
+clear of one counter while the other counts, and writes to the reserved
+addresses.
+
+Every fault was in the documents. None needed a change of the RTL patch. The
+findings, the fixes made in the Salvia-SGX Interfaces document, the
+Salvia-SGX Specification and the Salvia-SGX Integration document, and the
+runs and checkers that test them are given in the following table. The runs
+named ``clear_*`` are extra benches of the sign-off configurations of
+Release 1.1, since the design's bench holds twelve runs. The two checkers,
+``sgx_counter_check`` and ``sgx_table_bus_check``, are bound into the tile's
+register block and the top's register port, and run in every run of the
+simulator's bench (``make eco-bench-checks``), because sign-off refuses a
+bench that reaches inside the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A serialized beat stays in the route register for several edges, and
+       the counter counted "by the time the beat leaves the route register".
+       A clear during its stay could read 0 or 1 afterwards.
+     - serious
+     - A counter counts a beat at the edge after the one at which the beat
+       leaves the route register (Interfaces, Section 7.2).
+     - ``sgx_counter_check`` at every edge of every run, ``clear_traffic``
+   * - 2
+     - The outcome of a clear was given only at the tile's edge, which the
+       host cannot see.
+     - serious
+     - Every beat accepted after ``reg_ack`` of the clear rises is in the new
+       count. One accepted earlier and not yet counted may fall either side
+       (Interfaces, Section 7.6).
+     - ``clear_window``, the count between the two bounds, exact against
+       ``sgx_counter_check``
+   * - 3
+     - A read and a clear are two accesses, so a beat counted between them is
+       in neither value. With a PE that holds ``pe_dst_ready`` low after a
+       token, an end-of-pass beat waits in the route register while
+       ``stream_busy`` reads 0, and it is counted after the clear.
+     - serious
+     - The loss and the procedure for exact counts per pass are stated: stop
+       after the end-of-pass beat, wait for the pass's marker at the gather
+       output, then read and clear (Interfaces, Section 7.6).
+     - ``clear_procedure``, the stalled case and the procedure
+   * - 4
+     - A clear overlapping a core reset was said to act on counters that the
+       reset had cleared, but an end-of-pass beat accepted after the reset can
+       be counted before the repeated clear.
+     - minor
+     - The counter holds the beats counted from one edge between U+1 and the
+       rise of ``reg_ack``, and ``serialized_beats`` reads 0 until the
+       boundaries are loaded (Interfaces, Section 7.6).
+     - ``clear_reset_phases``, core reset at 13 offsets of a clear,
+       ``clear_reset``
+   * - 5
+     - A clear that a register reset leaves without effect was said to leave
+       the counter at 0 or at the beats since, not at the earlier count and
+       the beats since. The repeat of a request still high at S+2 was missing.
+     - minor
+     - Both outcomes and the repeat are stated (Interfaces, Section 7.6).
+     - ``clear_reset_phases``, register reset at 4 offsets with the request
+       dropped and held, ``clear_reset``
+   * - 6
+     - No document said for how many edges the top raises ``tbl_we`` for one
+       write. A strobe over two edges clears twice and erases the beat
+       counted at the first clear.
+     - serious
+     - Each performance of a write to 32k + r raises ``tbl_we`` of tile k alone
+       at one sample edge, and a write to 0x100 to 0x1FF raises none
+       (Interfaces, Section 10.3).
+     - ``sgx_table_bus_check`` in every run, ``clear_decode``
+   * - 7
+     - The Salvia-SGX Integration document still listed both counters as read
+       only.
+     - minor
+     - Access given as read and write clears, with the procedure
+       (Integration, Section 5).
+     - ``clear_decode``, writes and read-backs of registers 17 to 31
+   * - 8
+     - A read one cycle after a clear was said to return "the cleared count",
+       which reads as 0, while a beat at the edge of the clear leaves 1.
+     - minor
+     - The value is given as 0, or 1 with a beat at that edge, and the read
+       register takes the value ahead of a count at its edge (Specification,
+       Section 19.1, and Interfaces, Section 10.3).
+     - ``sgx_counter_check``, ``tbl_rdata`` after each read, and
+       ``clear_traffic``
+
+The following cases were worked and found to hold. A clear that meets a count
+at its edge reads 1 afterwards, and a clear of a saturated counter reads 0, or
+1 with a beat at that edge. The clear's own read register load holds the count
+before the clear and is not returned to the host. A clear of one counter
+leaves the other counter and every other tile. A clear cannot meet a boundary
+write or a read at one edge, since the table bus carries one address per edge
+and accesses are served one at a time. A clear at a tile reset edge gives 0. A
+clear raised in the first cycle after ``reg_rst_n`` rises is served once, and
+the register reset leaves the counters. Writes to tile registers 19 to 31 and
+to 0x102 to 0x1FF are ignored. The register port model of the Salvia-SGX Model
+Checking document holds no counters, so it does not cover the clear.

@@ -121,3 +121,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Bench runs of the counter clear
+# ----------------------------------------------------------------------------
+# The design's bench is held to twelve runs and may not reach inside the
+# design, so the runs of the clear stand in benches of their own. Those of
+# the register port use the top's bench. The edge-exact runs use a bench of
+# the tile alone, which holds tbl_addr on one counter and so sees it on
+# tbl_rdata after every edge.
+[[extra_bench]]
+top      = "sgx_tb"
+files    = ["build/eco/src/rtl/sgx_reset_pipe.sv",
+            "build/eco/src/rtl/sgx_stream_in.sv",
+            "build/eco/src/rtl/sgx_bcast.sv",
+            "build/eco/src/rtl/sgx_act_pipe.sv",
+            "build/eco/src/rtl/sgx_regport_front.sv",
+            "build/eco/src/rtl/sgx_regport_core.sv",
+            "build/eco/src/rtl/sgx_regport.sv",
+            "build/eco/src/rtl/sgx_top.sv",
+            "build/eco/src/tb/sgx_model_pkg.sv",
+            "build/eco/src/tb/sgx_bench_pkg.sv",
+            "build/eco/src/tb/sgx_tb.sv"]
+inc      = ["build/eco/src/tb/sgx_clear_review.svh"]
+plusargs = ["+test=clear_idle", "+test=clear_reset", "+test=clear_window", "+test=clear_procedure",
+            "+test=clear_decode", "+test=clear_reset_phases"]
+
+[[extra_bench]]
+top      = "sgx_clear_tb"
+files    = ["build/eco/src/tb/sgx_model_pkg.sv", "build/eco/src/tb/sgx_clear_tb.sv"]
+plusargs = ["+test=clear_traffic", "+test=clear_saturated"]
