@@ -682,7 +682,7 @@ signoff:
 	for target in $(ECO_SCRIPTS); do \
 	  $(MAKE) BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
-	for target in floorplan-check eco-ir-alignment; do \
+	for target in floorplan-check eco-ir-alignment eco-bench-checks; do \
 	  $(MAKE) LEVEL=$(TOP) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	echo "make signoff $(SIGNOFF_FLAGS): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
