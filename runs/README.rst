@@ -63,6 +63,11 @@ tile-17-signoff         2026-12-23  cdf8f48      tile    sign-off     +75.6   0 
 top-09-signoff          2026-12-23  cdf8f48      top     sign-off     +25.3   0       +2.7   -            0     4,660   36,080
 tile-18-release         2026-12-23  2ea11fa      tile    release      +75.6   0       +6.6   -            0     5,852   35,479
 top-10-release          2026-12-23  2ea11fa      top     release      +25.3   0       +2.7   -            0     4,660   36,080
+eco-01 tile             2026-12-23  5945c49      tile    ECO          +71.2   0       +10.1  -            0     5,853   35,488
+tile-19-eco             2026-12-23  5945c49      tile    sign-off     +75.7   0       +7.4   -            0     5,853   35,488
+top-11-eco              2026-12-23  5945c49      top     sign-off     +25.3   0       +2.7   -            0     4,660   36,080
+tile-20-release         2026-12-23  0561862      tile    release      +75.7   0       +7.4   -            0     5,853   35,488
+top-12-release          2026-12-23  0561862      top     release      +25.3   0       +2.7   -            0     4,660   36,080
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
