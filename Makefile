@@ -226,8 +226,8 @@ $(ECO_TILE)/views/%.done: $(ECO_TILE)/final.odb flow/common/views.tcl constraint
 	$(call views_in,$(TILE),$*,$(ECO_TILE))
 	touch $@
 
-# The top as built, its GDS merged with the changed tile. The final DEF is
-# a copy, since sign-off compares it with the original as its frozen start.
+# The top as built, its GDS merged with the changed tile. The final DEF,
+# which sign-off and the hand-off read as the released layout, is a copy.
 $(ECO_TOP)/linked: $(BUILD)/$(TOP)/final.odb
 	mkdir -p $(ECO_TOP)
 	for file in $(filter-out %/final.gds %/final.def %.key,$(wildcard $(BUILD)/$(TOP)/*)); do \

@@ -11,8 +11,10 @@ Salvia-SGX Hand-off
 
 The hand-off holds the tile ``sgx_tile`` and the top ``sgx_top`` each in a
 folder of its own, ``BUILD/handoff/sgx_tile`` and ``BUILD/handoff/sgx_top``.
-It is built by ``make handoff`` from the final databases and is never
-committed. The files of each level are given in the following table, where
+It is built by ``make handoff`` and is never committed. For Release 1.1 it
+holds the tile after the counter-clear ECO and the top's Release 1.0 layout
+with that tile, taken from the ECO's build folder, with the power and drop
+of the sign-off runs of the ECO configurations. The files of each level are given in the following table, where
 LEVEL stands for the level's name.
 
 ===============================  ===============================================  ======================
@@ -72,8 +74,9 @@ clock arrival of the registers, so a reader needs that file or must replace
 the reference pins.
 
 The power and drop reports are taken from the sign-off folder
-(``SIGNOFF_DIR``, default ``BUILD/signoff``) and the bump alignment folder
-(``ALIGNMENT_DIR``, default ``BUILD/sgx_top/ir``). Each sign-off report
+(``SIGNOFF_DIR``, default ``BUILD/signoff``), from the runs of the ECO
+configurations (``sgx_tile_eco`` and ``sgx_top_eco``), and from the bump
+alignment folder of the ECO (``BUILD/eco/sgx_top/ir``). Each sign-off report
 lists the sha256 of the DEF that it read. A run of another layout, or a
 missing run, report or figure, fails the target, and the level's summary
 names the run. The GDS is not compared this way, because a new stream of
@@ -104,7 +107,7 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of runs tile-17-signoff and top-09-signoff, and of the bump
+The figures of runs tile-19-eco and top-11-eco, and of the bump
 alignment runs of the same ``make signoff``, are given in the following
 table. The sum was computed from these reports, not read from the
 ``IR_SUMMARY.txt`` of a hand-off. The alignment runs' summary gives only the worse rail of each map, so the sum
@@ -119,7 +122,7 @@ Top, worst of five bump maps           1.100%, map moved 12.5 um in y
 Sum at 1.25 times the virus power      1.752%
 =====================================  =================================
 
-The power at the virus was 16.98 mW for the tile and 150.83 mW for the top
+The power at the virus was 16.99 mW for the tile and 150.86 mW for the top
 with its eight tiles, of which 14.96 mW is the top's own.
 
 4 Read-back

@@ -12,12 +12,19 @@ Salvia-SGX Integration
 1.1 Outline
 -----------
 
+This document describes Release 1.1, whose one change from Release 1.0 is
+the counter clear of Section 5: a write to a tile's ``serialized_beats`` or
+``pass_ends`` clears that counter. The tile was changed by an ECO on its
+routed layout, and the top's own layout is that of Release 1.0, so the
+outline and the pins are unchanged. The tile's timing models were written
+again from the changed layout.
+
 Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-17-signoff and
-top-09-signoff (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-19-eco and
+top-11-eco (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -72,7 +79,7 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-09-signoff.
+as placed in the final layout of run top-11-eco.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +125,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-17-signoff.
+from the abstract of run tile-19-eco.
 
 .. list-table::
    :header-rows: 1
@@ -282,43 +289,43 @@ following table.
      - Limit
      - Run
    * - Tile power at the virus
-     - 16.98 mW
+     - 16.99 mW
      - none
-     - tile-17-signoff
+     - tile-19-eco
    * - Top power at the virus, tiles included
-     - 150.83 mW
+     - 150.86 mW
      - none
-     - top-09-signoff
+     - top-11-eco
    * - Tile drop, VDD and VSS
      - 0.284%, 0.302%
      - 0.8%
-     - tile-17-signoff
+     - tile-19-eco
    * - Top drop at the nominal map, VDD and VSS
      - 0.878%, 1.047%
      - 1.6%
-     - top-09-signoff
+     - top-11-eco
    * - Top drop, map moved 12.5 um in y, worse rail
      - 1.100%
      - 1.6%
-     - IR alignment of top-09
+     - IR alignment of top-11-eco
    * - Top drop, map moved 25 um in y, worse rail
      - 1.029%
      - 1.6%
-     - IR alignment of top-09
+     - IR alignment of top-11-eco
    * - Top drop, map moved 37.5 um in y, worse rail
      - 1.008%
      - 1.6%
-     - IR alignment of top-09
+     - IR alignment of top-11-eco
    * - Top drop, map moved 12.5 um in x, worse rail
      - 0.994%
      - 1.6%
-     - IR alignment of top-09
+     - IR alignment of top-11-eco
    * - Worst sum at 1.25 times the virus power
      - (0.302% + 1.100%) x 1.25 = 1.75%
      - 3%
      - both levels
 
-The top's power counts each tile at the 16.98 mW of the tile's own run. The
+The top's power counts each tile at the 16.99 mW of the tile's own run. The
 IR alignment runs belong to the same ``make signoff`` as the two runs, and
 their summary gives the worse rail of each map only. The worst sum therefore
 adds the worse rail of each level, which bounds the sum of either rail. At
@@ -386,41 +393,41 @@ the block's clock pin.
      - 148.7
      - 115.1
      - 97.8
-     - tile-17-signoff
+     - tile-19-eco
    * - tile ``clk``
      - Largest offset of the 3,752 port registers
      - 9.9
      - 7.8
      - 6.5
-     - tile-17-signoff
+     - tile-19-eco
    * - top ``clk``
      - Mean arrival at the top's registers
      - 360.3
      - 286.2
      - 247.5
-     - top-09-signoff
+     - top-11-eco
    * - top ``clk``
      - Largest offset of the 1,397 port registers
      - 17.1
      - 10.9
      - 7.7
-     - top-09-signoff
+     - top-11-eco
    * - top ``reg_clk``
      - Mean arrival at the registers
      - 79.6
      - 60.9
      - 50.9
-     - top-09-signoff
+     - top-11-eco
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
      - 4.4
      - 2.4
      - 1.1
-     - top-09-signoff
+     - top-11-eco
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make signoff`` of runs tile-17-signoff and top-09-signoff (Salvia-SGX
+``make signoff`` of runs tile-19-eco and top-11-eco (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -765,7 +772,7 @@ output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
 the final netlists in the scan shift check of the ``make signoff`` of runs
-tile-17-signoff and top-09-signoff, which shifted every chain clean.
+tile-19-eco and top-11-eco, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -891,20 +898,20 @@ the same ``make signoff``.
      - Hold at FF
      - Run
    * - Tile
-     - +75.6
-     - +12.4
-     - +6.6
-     - tile-17-signoff
+     - +75.7
+     - +12.0
+     - +7.4
+     - tile-19-eco
    * - Top
      - +25.3
      - +27.9
      - +2.7
-     - top-09-signoff
+     - top-11-eco
    * - Flat, both levels
-     - +22.79
-     - +21.84
+     - +26.68
+     - +25.77
      - +10.05
-     - flat timing of tile-17 and top-09
+     - flat timing of tile-19-eco and top-11-eco
 
 The cell counts are given in the following table.
 
@@ -917,21 +924,21 @@ The cell counts are given in the following table.
      - Top, own cells
      - Run
    * - Cells after synthesis
-     - 30,752
+     - 30,730
      - 14,897
-     - tile-17-signoff, top-09-signoff
+     - tile-19-eco, top-11-eco
    * - Placed cells
-     - 35,479
+     - 35,488
      - 36,080
-     - tile-17-signoff, top-09-signoff
+     - tile-19-eco, top-11-eco
    * - Hold delay cells
      - 1,476
      - 2,893
-     - tile-17-signoff, top-09-signoff
+     - tile-19-eco, top-11-eco
    * - SLVT share
      - 1.74%
      - 3.45%
-     - level figures of tile-17 and top-09
+     - level figures of tile-19-eco and top-11-eco
 
 Placed cells leave out taps, fill and decap, and at the top the tile
 instances. The hold delay cells are those that the hold repair added. The

@@ -954,7 +954,9 @@ those paths need no second cell.
 The planned size of the design is therefore about 36,700 placed cells in
 each tile and about 40,600 in the top, or about 334,000 placed cells in all
 (320,000 without taps). Neither level was padded or cut to meet the earlier
-estimate.
+estimate. The counter clear of Release 1.1 (Section 19.1) replaced the 124
+cells of the counters' old logic in each tile with 133 new ones, so a tile
+holds 36,712 placed cells and the design 334,303 (record ECO 01).
 
 The risks are listed in the following table with the run that judges each.
 
@@ -987,6 +989,10 @@ The risks are listed in the following table with the run that judges each.
 The RTL is frozen (Section 2), and the outline of each level is one of the
 sign-off limits. Figures in this specification that depend on layout name
 the run that measured them, and the records of those runs give the detail.
+The frozen RTL and testbench still build the Release 1.0 databases. The one
+late change of Release 1.1, the counter clear of Section 19.1, stands as a
+patch of the RTL and a patch of the testbench, which the build applies to a
+copy before the ECO stage.
 
 19 Late changes
 ===============

@@ -5,7 +5,7 @@ sparse inference accelerator, in ASAP7 at 1.067 GHz. It takes 16 compressed
 nonzeros per cycle from the stream buffer, multicasts each to at most one PE in
 each of eight PE groups, and merges the results of the 128 PEs into one sorted
 stream of two results per cycle. The tile `sgx_tile` (30,752 cells synthesized,
-36,703 placed) is placed eight times under the top `sgx_top`, whose spine
+36,712 placed after the ECO of Release 1.1) is placed eight times under the top `sgx_top`, whose spine
 carries the broadcast, the merge tree, the register port and two stages of the
 256-bit activation bus.
 
@@ -13,70 +13,112 @@ carries the broadcast, the merge tree, the register port and two stages of the
 
 ![Top layout](runs/img/sgx_top.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 2ea11fa. From a clean clone at that commit, `make
-release THREADS=14` built both levels to GDS and gave SIGNOFF PASS for the
-tile and the top under the release bars (runs tile-18-release and
-top-10-release), and every project check passed. Its layouts equal those of
-the `make signoff` at cdf8f48 (runs tile-17-signoff and top-09-signoff),
-whose figures are in `runs/signoff.csv`; the release's record check compared
-them. `make handoff` then built and read back the hand-off of both levels
-(record Release 01 in `runs/`, with the verdicts, the drop of each rail at
-each bump map and what was not checked). Nothing stands open in
-`signoff/pending`.
+Release 1.1 is commit 0561862. It makes one late change, asked for by
+software: a write to tile register 17 (`serialized_beats`) or 18
+(`pass_ends`) clears that counter, whatever the data, and a beat counted at
+the edge of the clear counts after it, so the counter then reads 1. Before,
+only a core reset cleared the counters, and it also clears the boundary
+tables. The Interfaces document gives the outcome for the host, with the
+resets, and the procedure for exact counts per pass (Salvia-SGX Interfaces,
+Section 7.6). Nothing else changes: no register, port, pin or clock.
 
-To rebuild: make `build/` a link to a cache folder, run `make signoff
-THREADS=14` to write the record, commit `runs/signoff.csv`, then `make release
-THREADS=14` and `make handoff THREADS=4`. The hand-off lands in
-`build/handoff/LEVEL/` with a manifest; `doc/handoff.rst` lists its files and
-`doc/integration.rst` is the datasheet for the chip team.
+The change is a functional ECO on the routed tile of Release 1.0. The frozen
+RTL and layout scripts are unchanged and still build the Release 1.0
+databases. The RTL and testbench changes are patches in `eco/counter_clear/`
+that make applies to a copy. The ECO stage (`flow/sgx_tile/eco.tcl`) takes
+the resynthesized cones of the 32 counter flops into the routed tile, sweeps
+the old cones and routes the changed nets, and the top's own layout is not
+touched. A later change supplies its patches and, in `registers.txt`, the
+names of the registers that it changes. Record ECO 01 in `runs/` gives the
+frozen figures, the equivalence verdicts and the figures before and after.
 
-The RTL was frozen at commit 18c395b: from then on an RTL change needs a
-reason from a report, a review or a failing test. One such change followed,
-at commit a60a08e, for a register-reset fault that a testbench sweep showed.
+From a clean clone at 5945c49, `make signoff THREADS=14` rebuilt both
+Release 1.0 levels, found their DEF files equal to those that the Release
+1.0 sign-off read, ran the ECO (133 cells added, 124 removed, none moved or
+resized, 342 nets rerouted) and gave SIGNOFF PASS for the ECO'd tile and for
+the top with it (runs tile-19-eco and top-11-eco), and every project check
+passed. `make release THREADS=14` at 0561862 then gave SIGNOFF PASS for
+both under the release bars (runs tile-20-release and top-12-release), and
+`make handoff` built the hand-off from the ECO'd databases. The figures in
+this README come from those runs. Nothing stands open in `signoff/pending`.
+
+To rebuild Release 1.1: make `build/` a link to a cache folder, run `make
+signoff THREADS=14`, commit `runs/signoff.csv`, then `make release
+THREADS=14` and `make handoff THREADS=4`. Release 1.0 stays buildable from
+its own commit: check out 2ea11fa and run `make release THREADS=14`, which
+compares with the record committed there.
+
+The RTL was frozen at commit 18c395b. One change followed at commit a60a08e
+for a register-reset fault that a testbench sweep showed, and the counter
+clear of Release 1.1 is the one late change since, made as a patch.
 
 ## Targets and measured results
 
-Each figure names the run that made it (records in `runs/`). The runs
-tile-17-signoff and top-09-signoff have the release's layouts.
+Each figure names the run that made it (records in `runs/`). The release
+runs tile-20-release and top-12-release gave the same figures as runs
+tile-19-eco and top-11-eco of the `make signoff` before them, with the same
+layouts; the top's own layout is that of Release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, both modes | >= 0 | +75.6 ps | tile-17-signoff |
-| Tile hold at SS and FF | >= 0 | +6.6 ps (FF) | tile-17-signoff |
-| Top setup at SS, both modes | >= 0 | +25.3 ps | top-09-signoff |
-| Top hold at SS and FF | >= 0 | +2.7 ps (FF) | top-09-signoff |
-| Flat timing, both levels' netlists, both modes | >= 0 | setup +22.79 ps (func SS), hold +10.05 ps (FF) | make signoff at cdf8f48, flat timing |
-| Tile static IR drop at virus power | 0.8% per rail | 0.30% | tile-17-signoff |
-| Top static IR drop, nominal bump map | 1.6% per rail | 1.05% | top-09-signoff |
-| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.88% to 0.93%, VSS 0.99% to 1.10% | release, IR alignment |
+| Tile setup at SS, both modes | >= 0 | +75.7 ps | tile-20-release |
+| Tile hold at SS and FF | >= 0 | +7.4 ps (FF) | tile-20-release |
+| Top setup at SS, both modes | >= 0 | +25.3 ps | top-12-release |
+| Top hold at SS and FF | >= 0 | +2.7 ps (FF) | top-12-release |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +26.68 ps (func SS), hold +10.05 ps (FF) | make release at 0561862, flat timing |
+| Tile static IR drop at virus power | 0.8% per rail | 0.30% | tile-20-release |
+| Top static IR drop, nominal bump map | 1.6% per rail | 1.05% | top-12-release |
+| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.88% to 0.93%, VSS 0.99% to 1.10% | make release at 0561862, IR alignment |
 | Total, at 1.25 times the virus power | 3% per rail | (0.30% + 1.10%) x 1.25 = 1.75% | both levels |
-| Power at the virus | - | tile 16.98 mW, top 150.83 mW with the tiles | tile-17, top-09 |
-| Clock latency, mean at SS | - | tile 156.5 ps, top 358.4 ps | make signoff at cdf8f48, level figures |
+| Power at the virus | - | tile 16.99 mW, top 150.86 mW with the tiles | tile-20-release, top-12-release |
+| Clock latency, mean at SS | - | tile 156.5 ps, top 358.4 ps | make release at 0561862, level figures |
 | Clock skew at SS, own registers | - | tile 22.6 ps, top 38.4 ps | level figures |
 | SLVT share | <= 25% | tile 1.74%, top 3.45% | level figures |
-| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.5% routed | tile-17-signoff |
-| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2), 60.6% of the core covered | top-09-signoff |
+| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.5% routed | tile-20-release |
+| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2), 60.6% of the core covered | top-12-release |
 | Channels between tiles | <= 10 um | 9.936 um | floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Coverage of lines and branches | >= 90% | 100% and 100% | top-09-signoff |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-17, top-09 |
+| Coverage of lines and branches | >= 90% | 100% and 100% | tile-20-release, top-12-release |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-20-release, top-12-release |
 | Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | scan shift |
 
-The placed total is 8 x 36,703 + 40,607 = 334,231 cells with taps, or
-319,912 without. The plan estimated about 240,000; the Specification,
-Section 17.1, gives the count by kind and the reason for each difference,
-and restates the planned size as about 36,700 cells a tile and 40,600 for
-the top. Hold delay cells are 14,701 of them, against 32,188 before the
-clock trees were rebuilt (records Clock 01 and Clock 02).
+The ECO moved the tile's figures little, as the following table gives
+against Release 1.0 (runs tile-17-signoff and top-09-signoff) and 1.1
+(runs tile-20-release and top-12-release). Hold at SS in
+the tile fell by 0.4 ps on a path that the ECO does not touch, where rerouted
+neighbours moved a few wires. It is not the tile's worst hold, which rose.
+Flat timing's worst setup path is the same as in Release 1.0
+(`pe_ret_valid[14]` into a merge node's count in tile 0), 3.9 ps better. Flat
+timing reads the tile's parasitics from the flow's own extraction, which the
+ECO stage ran again; that path lies outside the changed cones, and the cause
+of the difference was not traced further.
 
-The clock trees were rebuilt to cut the latency and the hold cells that it
-costs. The top's mean latency at SS fell from 532.7 to 358.4 ps and the
-hold delay cells by 54%, and setup slack and flat timing improved at both
-levels. Other figures moved the other way, as the following list gives:
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Tile setup at SS, hold at FF, hold at SS | +75.6, +6.6, +12.4 ps | +75.7, +7.4, +12.0 ps |
+| Top setup at SS, hold at FF | +25.3, +2.7 ps | +25.3, +2.7 ps |
+| Flat timing, func SS setup, FF hold | +22.79, +10.05 ps | +26.68, +10.05 ps |
+| Tile power, drop | 16.98 mW, 0.30% | 16.99 mW, 0.30% |
+| Top power, drop at nominal map | 150.83 mW, 1.05% | 150.86 mW, 1.05% |
+| Tile placed cells with taps, SLVT cells | 36,703, 616 | 36,712, 619 |
+
+The placed total is 8 x 36,712 + 40,607 = 334,303 cells with taps, or
+319,984 without (Release 1.0: 334,231 and 319,912). The plan estimated
+about 240,000; the Specification, Section 17.1, gives the count by kind for
+Release 1.0 and the reason for each difference, and restates the planned
+size as about 36,700 cells a tile and 40,600 for the top. Hold delay cells
+are 14,701 of them, against 32,188 before the clock trees were rebuilt
+(records Clock 01 and Clock 02); the ECO added none.
+
+Release 1.0 rebuilt the clock trees to cut the latency and the hold cells
+that it costs. The top's mean latency at SS fell from 532.7 to 358.4 ps and
+the hold delay cells by 54%, and setup slack and flat timing improved at
+both levels. Other figures of Release 1.0 moved the other way against the
+layouts before it, as the following list gives:
 
 - Hold slack at sign-off is +6.6 ps in the tile and +2.7 ps at the top,
   against +9.0 and +7.0. The earlier figures came from delay cells that the
@@ -103,14 +145,19 @@ sign-off command `signoff`, which judges the design. Make `build/` a link to a
 cache folder before the first run; it is not tracked.
 
 - Test command (CI): `make ci`. It synthesizes and places the tile, checks
-  equivalence, the floorplan and early sign-off of both levels, runs the
-  four-state reset check of the top, and runs the bench at both levels with
+  equivalence, the floorplan and early sign-off of both levels, synthesizes
+  the ECO and takes its cones, runs the four-state reset check of the top on
+  the Release 1.1 RTL, and runs the Release 1.1 bench at both levels with
   coverage and mutants at the top.
-- Full sign-off: `make signoff THREADS=14` builds both levels to GDS, runs
-  `signoff run --record` on the tile and then the top, and then the
-  project's checks (flat timing, level figures, floorplan, scan shift,
-  four-state reset, IR alignment). The flow takes about 12 minutes on 14
-  threads and the sign-off about 51 (cdf8f48).
+- Full sign-off: `make signoff THREADS=14` builds both Release 1.0 levels to
+  GDS, checks them against the DEF files that Release 1.0 signed off, runs
+  the ECO (`make eco`), runs `signoff run --record` on the ECO'd tile and
+  then on the top with it, and then the project's checks on the released
+  levels (flat timing, level figures, floorplan, scan shift, four-state
+  reset, IR alignment, and the bench with its bound checkers). It took 62
+  minutes on 14 threads at 5945c49, the flow and the ECO under 3 of them.
+- ECO alone: `make eco`; `make eco-bench-fault` and `make
+  eco-start-check-fault` show those checks failing on faulty copies.
 - Release: `make release THREADS=14` is the same run under the release bars,
   compared with the committed record. `make handoff` builds the hand-off from
   the final databases and the release's sign-off folders, and reads every
@@ -149,6 +196,19 @@ empty.
   sit at the spine's centre. A trunk built by script reached the tile pins
   within 8 ps but no sooner, and the builder did not then balance the spine
   against it (record Clock 02).
-- The bench's twelve runs took 41 s of simulation in the last CI check,
-  just over the 40 s that the sign-off asks for; the minimum register-reset
-  sweep in the `reg_reset` run takes about 6 s of it.
+- The bench's twelve runs took 39.5 s of simulation in run tile-19-eco,
+  against the 40 s that the sign-off asks for, and 41 s in an earlier CI
+  check; the figure moves with the machine's load. The minimum
+  register-reset sweep in the `reg_reset` run takes about 6 s of it.
+- The runs of the counter clear are extra benches, since the design's bench
+  holds twelve runs, and so do not count at a release. The counter and table
+  bus checkers that catch a lost beat at the clear or a doubled strobe
+  through the register port are bound into the design, which sign-off's
+  bench refuses, so they run in `make eco-bench-checks` only. The tile's
+  mutant draw hits the changed block's increment but neither clear line.
+- The equivalence tool's proof of the ECO'd tile's final netlist against the
+  changed RTL (`make eco-equiv`) ended undecided (exit 2), on the clock gate
+  copies of the tree; sign-off's equiv and rtl checks proved the layout.
+- The top's [frozen] table starts from its Release 1.0 netlist, since
+  sign-off refuses a start DEF equal to the final one, and the top's DEF is
+  held to Release 1.0 by its hash instead (record ECO 01).
