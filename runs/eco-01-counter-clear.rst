@@ -227,12 +227,15 @@ gives the first message of a run that failed as it must::
     strobe-twice clear_window: write of 032: tbl_we of tile 1 high at a second edge with no reset between
 
 All eight runs fail on the Release 1.0 RTL. A clear that loses the beat at
-its edge is found by the two runs of the tile bench and by the counter
-checker. ``clear_idle`` and ``clear_reset`` cannot place a clear at a counted
-beat through the register port, and a doubled strobe leaves every count that
-the host rules allow, so the port runs find those two faults only through
-the checkers, which ``make eco-bench-checks`` binds into every run of the
-simulator's bench. Sign-off refuses a bench that reaches inside the design,
+its edge is found by the two runs of the tile bench, and by the counter
+checker in ``clear_window``. The other five runs of the register port do not
+find it: they cannot place a clear at a counted beat through the port, or
+clear with the stream idle. A doubled strobe leaves every count that the
+host rules allow, so the runs of the port find it only through the table bus
+checker, in the four runs of the review; ``clear_idle`` and ``clear_reset``
+were not run on that copy. These are listed misses. ``make
+eco-bench-checks`` binds both checkers into every run of the simulator's
+bench, where all twenty runs passed on the Release 1.1 RTL. Sign-off refuses a bench that reaches inside the design,
 so the checkers are not part of its runs.
 
 Sign-off's bench check ran the design's twelve runs in 39.5 s in run
