@@ -54,6 +54,13 @@ package sgx_model_pkg;
     return (count == 16'hFFFF) ? count : count + 16'd1;
   endfunction
 
+  // Counter after one edge. A clear and a beat at the same edge leave 1,
+  // because the beat is counted after the clear.
+  function automatic bit [15:0] counter_edge(bit [15:0] count, bit clear, bit beat);
+    if (clear) return {15'd0, beat};
+    return beat ? saturate_increment(count) : count;
+  endfunction
+
   function automatic bit [8:0] tile_address(int tile_index, int register_index);
     return 9'((tile_index << 5) | register_index);
   endfunction
@@ -150,8 +157,11 @@ package sgx_model_pkg;
       return 16'h0000;
     endfunction
 
+    // a write to a counter clears it, whatever the data
     function void write_register(int register_index, bit [15:0] data);
       if (register_index < BOUNDARIES) boundary[register_index] = data;
+      if (register_index == REG_SERIAL) serial_count = counter_edge(serial_count, 1'b1, 1'b0);
+      if (register_index == REG_PASSES) pass_count = counter_edge(pass_count, 1'b1, 1'b0);
     endfunction
 
   endclass

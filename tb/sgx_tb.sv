@@ -1799,6 +1799,103 @@ module sgx_tb;
   endtask
 
   // ==========================================================================
+  // Runs: counter clear through the register port
+  // ==========================================================================
+
+  // Sixteen equal ranges in the given tiles, then falling and shuffled beats,
+  // so those tiles count serialized beats and every tile counts pass ends.
+  task automatic counted_traffic(bit [TILES-1:0] loaded, int shuffled);
+    bit [15:0] bound [BOUNDARIES];
+    for (int k = 0; k < BOUNDARIES; k++) bound[k] = 16'h0400 + 16'(k * 16'h0F00);
+    for (int t = 0; t < TILES; t++) begin
+      if (loaded[t]) post_table(t, bound);
+    end
+    reg_wait();
+    wait_stream_idle();
+    falling_beats(bound);
+    shuffled_beats(bound, shuffled);
+    drain(6000);
+    expect_counters();
+  endtask
+
+  task automatic test_clear_idle();
+    configure_agents(100, 100, 16, 1'b0);
+    counted_traffic(8'b1000_0001, 16);
+
+    // one counter of a tile, whatever the data
+    reg_post(1'b1, tile_address(0, REG_SERIAL), 16'hA5A5, 1'b0);
+    reg_post(1'b1, tile_address(7, REG_PASSES), 16'hFFFF, 1'b0);
+    reg_wait();
+    expect_counters();
+    reg_post(1'b1, tile_address(0, REG_PASSES), 16'h0000, 1'b0);
+    reg_post(1'b1, tile_address(7, REG_SERIAL), 16'h0001, 1'b0);
+    reg_wait();
+    expect_counters();
+
+    // counting again from 0
+    counted_traffic(8'b0000_0000, 8);
+  endtask
+
+  task automatic test_clear_reset();
+    bit [15:0] data;
+    bit [15:0] previous;
+    int        acks;
+
+    configure_agents(100, 100, 16, 1'b0);
+    counted_traffic(8'b0000_0001, 8);
+
+    // clear in the first cycle after a register reset
+    reg_reset_pulse(1'b1);
+    @(negedge reg_clk);
+    acks = reg_ack_count;
+    reg_raise(1'b1, tile_address(0, REG_SERIAL), 16'h5A5A);
+    reg_complete("clear in the first cycle after register reset", data);
+    if (reg_ack_count != acks + 1) fail("clear after register reset not acknowledged once");
+    model.write_register(tile_address(0, REG_SERIAL), 16'h5A5A);
+    expect_counters();
+
+    // register reset with a clear in flight: either outcome
+    counted_traffic(8'b0000_0001, 8);
+    previous = model.tile[0].pass_count;
+    @(negedge reg_clk);
+    reg_raise(1'b1, tile_address(0, REG_PASSES), 16'h0000);
+    repeat (2) @(posedge reg_clk);
+    reg_reset_pulse(1'b1);
+    reg_access(1'b0, tile_address(0, REG_PASSES), 16'h0000, data);
+    if (data !== previous && data !== 16'h0000) begin
+      fail($sformatf("pass_ends of tile 0 reads %04h after a register reset cut its clear, expected %04h or 0000",
+                     data, previous));
+    end
+    model.tile[0].pass_count = data;
+    expect_counters();
+
+    // core reset with a clear in flight, performed again after it
+    counted_traffic(8'b0000_0001, 8);
+    @(negedge reg_clk);
+    acks = reg_ack_count;
+    reg_raise(1'b1, tile_address(0, REG_SERIAL), 16'hFFFF);
+    #0.2;
+    core_reset_pulse(100.0);
+    if (reg_ack_count != acks) fail("clear acknowledged during core reset");
+    reg_complete("clear cut by core reset", data);
+    if (reg_ack_count != acks + 1) fail("clear cut by core reset not acknowledged once");
+    model.write_register(tile_address(0, REG_SERIAL), 16'hFFFF);
+    expect_counters();
+
+    // clear in the first cycle after a core reset
+    core_reset_pulse(60.0);
+    @(negedge reg_clk);
+    acks = reg_ack_count;
+    reg_raise(1'b1, tile_address(3, REG_PASSES), 16'h0000);
+    reg_complete("clear in the first cycle after core reset", data);
+    if (reg_ack_count != acks + 1) fail("clear after core reset not acknowledged once");
+    model.write_register(tile_address(3, REG_PASSES), 16'h0000);
+    counted_traffic(8'b0000_1001, 8);
+  endtask
+
+`include "sgx_clear_review.svh"
+
+  // ==========================================================================
   // Run selection and watchdog
   // ==========================================================================
 
@@ -1841,6 +1938,12 @@ module sgx_tb;
       "whole_pass":      test_whole_pass();
       "pressure":        test_pressure();
       "order":           test_order();
+      "clear_idle":      test_clear_idle();
+      "clear_reset":     test_clear_reset();
+      "clear_window":    test_clear_window();
+      "clear_procedure": test_clear_procedure();
+      "clear_decode":    test_clear_decode();
+      "clear_reset_phases": test_clear_reset_phases();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
