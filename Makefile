@@ -176,23 +176,31 @@ endif
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# The frozen RTL and layout scripts still build the Release 1.0 databases. A
-# late change is a set of patches in eco/NAME, applied to a copy of the RTL
-# and the testbench. The ECO stage takes the resynthesized cones of the
-# registers that eco/NAME/registers.txt names into the routed tile. The top's
-# own layout is not changed, and its GDS is merged again with the changed
-# tile. $(ECO_DIR) then holds both levels as they are released.
-.PHONY: eco eco-source eco-start-check eco-start-check-fault eco-ir-alignment eco-equiv equiv-netlist
+# A late change to a released design can be made as an ECO, named by
+# ECO=NAME. Its RTL and testbench changes are patches in eco/NAME that make
+# applies to a copy, and eco/NAME/registers.txt names the registers that
+# they change. The ECO stage takes the resynthesized cones of those
+# registers into the routed tile of the release. The top's own layout is not
+# changed, and its GDS is merged again with the changed tile. $(ECO_DIR)
+# then holds both levels as they are released.
+.PHONY: eco eco-name eco-source eco-start-check eco-start-check-fault eco-start-hashes \
+        eco-ir-alignment eco-equiv equiv-netlist
 
-ECO          := counter_clear
+ECO          ?=
 ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES   = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_TILE     := $(ECO_DIR)/$(TILE)
 ECO_TOP      := $(ECO_DIR)/$(TOP)
+ECO_CONFIG   := signoff/$(TOP)_eco.toml
+START_HASHES := eco/start.sha256
 
-$(ECO_SRC)/patched: $(RTL) $(wildcard tb/*.sv) $(wildcard eco/$(ECO)/*)
+eco-name:
+	@test -n "$(ECO)" && test -f eco/$(ECO)/registers.txt \
+	  || { echo "ECO=NAME must name a folder eco/NAME with its patches and registers.txt"; exit 1; }
+
+$(ECO_SRC)/patched: $(RTL) $(wildcard tb/*.sv*) $(wildcard eco/$(ECO)/*) | eco-name
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
@@ -209,7 +217,7 @@ $(ECO_TILE)/synth.v: $(ECO_SRC)/patched FORCE
 	  $@,$(call synthesize_in,$(TILE),$(ECO_TILE),$(ECO_RTL)))
 
 # Cones of the changed registers in the new netlist
-$(ECO_TILE)/cones.tcl: $(ECO_TILE)/synth.v eco/$(ECO)/registers.txt scripts/eco_cones.py
+$(ECO_TILE)/cones.tcl: $(ECO_TILE)/synth.v eco/$(ECO)/registers.txt scripts/eco_cones.py | eco-name
 	python3 scripts/eco_cones.py --netlist $< --registers eco/$(ECO)/registers.txt \
 	  $(addprefix --liberty ,$(SS_LIBS)) --prefix $(ECO) --output $@
 
@@ -240,10 +248,17 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/linked $(ECO_TILE)/final.gds $(ECO_TILE)/views/
 	$(call stream_gds,$(ECO_TOP)/final.def,$@,\
 	  --lef $(ECO_TILE)/views/$(TILE).lef --block $(ECO_TILE)/final.gds)
 
-# The start databases must be those that Release 1.0 signed off. The hashes
-# of their DEF files are copied from the inputs of its sign-off reports.
+# An ECO starts from the databases of the release. eco/start.sha256 holds
+# the hashes of the release's final DEF files, relative to the build
+# folder, as make eco-start-hashes writes them from $(BUILD).
 eco-start-check: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
-	cd $(BUILD) && sha256sum --strict -c $(abspath eco/$(ECO)/start.sha256)
+	cd $(BUILD) && sha256sum --strict -c $(abspath $(START_HASHES))
+
+eco-start-hashes: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+	{ echo "# Written by make eco-start-hashes: final DEF files, relative to the build folder"; \
+	  cd $(BUILD) && sha256sum $(TILE)/final.def $(TOP)/final.def; } > $(START_HASHES).new
+	mv $(START_HASHES).new $(START_HASHES)
+	cat $(START_HASHES)
 
 # A start DEF with one component moved, which the check must find
 eco-start-check-fault: $(BUILD)/$(TILE)/final.odb
@@ -251,7 +266,7 @@ eco-start-check-fault: $(BUILD)/$(TILE)/final.odb
 	sed '0,/ PLACED ( [0-9]* / s/ PLACED ( \([0-9]*\) / PLACED ( 1\1 /' $(BUILD)/$(TILE)/final.def \
 	  > $$dir/$(TILE)/final.def; \
 	ln -s $(abspath $(BUILD))/$(TOP)/final.def $$dir/$(TOP)/final.def; \
-	if ( cd $$dir && sha256sum --strict -c $(abspath eco/$(ECO)/start.sha256) ) > $$dir/fault.log 2>&1; then \
+	if ( cd $$dir && sha256sum --strict -c $(abspath $(START_HASHES)) ) > $$dir/fault.log 2>&1; then \
 	  echo "moved cell: not found"; exit 1; \
 	fi; \
 	cat $$dir/fault.log; \
@@ -266,26 +281,29 @@ equiv-netlist:
 	@$(call equivalence,$(LEVEL),$(NETLIST))
 
 # Static drop of the top with the changed tile, the bump map moved as for
-# Release 1.0
-eco-ir-alignment: $(ECO_TOP)/linked
-	python3 scripts/ir_alignment.py --config signoff/$(TOP)_eco.toml --def $(ECO_TOP)/final.def \
+# the release. The ECO's own sign-off configuration of the top comes with
+# its patches.
+eco-ir-alignment: $(ECO_TOP)/linked | eco-name
+	python3 scripts/ir_alignment.py --config $(ECO_CONFIG) --def $(ECO_TOP)/final.def \
 	  --work $(ECO_TOP)/ir --threads $(THREADS)
 
 eco: $(ECO_TILE)/final.odb $(ECO_TILE)/final.gds $(ECO_TILE)/final.png \
      $(foreach corner,ss ff tt,$(ECO_TILE)/views/$(corner).done) $(ECO_TOP)/final.gds
 
 # ----------------------------------------------------------------------------
-# ECO bench checks
+# Bench checks
 # ----------------------------------------------------------------------------
-# The runs of the clear on faulty copies of the RTL, and the bench with its
-# counter and table bus checkers bound into the design. Sign-off refuses a
-# bench that reaches inside the design, so the checkers run here only.
-.PHONY: eco-bench-checks eco-bench-fault
+# The runs of the design's bench and of the counter clear with the counter
+# and table bus checkers bound into the design, and the runs of the clear
+# on faulty copies of the RTL. Sign-off refuses a bench that reaches inside
+# the design, so the checkers run here only.
+.PHONY: bench-checks bench-fault
 
-ECO_BENCH_DIR := $(ECO_DIR)/bench
-ECO_TILE_RTL  := sgx_icg sgx_sync sgx_rst_sync sgx_merge_node sgx_merge_tree sgx_beat_fifo \
+BENCH_DIR     := $(BUILD)/bench
+CLEAR_CASES   := tests/cases/counter_clear
+TILE_MODULES  := sgx_icg sgx_sync sgx_rst_sync sgx_merge_node sgx_merge_tree sgx_beat_fifo \
                  sgx_tile_regs sgx_route sgx_grant sgx_benes sgx_port_out sgx_tile
-ECO_TOP_RTL   := $(ECO_TILE_RTL) sgx_reset_pipe sgx_stream_in sgx_bcast sgx_act_pipe \
+TOP_MODULES   := $(TILE_MODULES) sgx_reset_pipe sgx_stream_in sgx_bcast sgx_act_pipe \
                  sgx_regport_front sgx_regport_core sgx_regport sgx_top
 TOP_BENCH     := sgx_model_pkg.sv sgx_bench_pkg.sv sgx_tb.sv
 TILE_BENCH    := sgx_model_pkg.sv sgx_clear_tb.sv
@@ -294,72 +312,124 @@ DESIGN_RUNS   := workload random,seed=1 gather_stall,seed=2 core_reset reg_reset
                  registers edges equal whole_pass pressure,seed=3 order
 PORT_CLEAR_RUNS := clear_idle clear_reset clear_window clear_procedure clear_decode clear_reset_phases
 TILE_CLEAR_RUNS := clear_traffic clear_saturated
+CHECKED_RUNS  := $(words $(DESIGN_RUNS) $(PORT_CLEAR_RUNS) $(TILE_CLEAR_RUNS))
 
-# $(call eco_bench_files,COPY,MODULES,BENCH_FILES)
-eco_bench_files = $(foreach module,$(2),$(ECO_BENCH_DIR)/$(1)/rtl/$(module).sv) \
-  $(addprefix $(ECO_SRC)/tb/,$(3)) +incdir+$(ECO_SRC)/tb
+# $(call bench_files,RTL_DIR,MODULES,BENCH_FILES)
+bench_files = $(foreach module,$(2),$(1)/$(module).sv) $(addprefix tb/,$(3)) +incdir+tb
 
-# $(call eco_bench_copy,COPY,PATCHES): the frozen RTL with the patches given
-eco_bench_copy = rm -rf $(ECO_BENCH_DIR)/$(1) && mkdir -p $(ECO_BENCH_DIR)/$(1) && \
-  cp -r rtl $(ECO_BENCH_DIR)/$(1) && \
-  for patch in $(2); do patch -d $(ECO_BENCH_DIR)/$(1) -p1 -s < $$patch || exit 1; done && \
-  $(call cell_models,$(ECO_BENCH_DIR)/$(1)/cells.v,$(ECO_BENCH_DIR)/$(1)/rtl/sgx_icg.sv)
+# $(call bench_cells,COPY,RTL_DIR): models of the kit cells in the RTL
+bench_cells = mkdir -p $(BENCH_DIR)/$(1) && \
+  $(call cell_models,$(BENCH_DIR)/$(1)/cells.v,$(2)/sgx_icg.sv)
 
-# $(call eco_bench_run,COPY,BENCH,MODULES,BENCH_FILES,RUN): one run, which
-# must pass; a run such as random,seed=1 gives +test=random +seed=1
-eco_bench_log = $(ECO_BENCH_DIR)/$(1)/$(subst $(comma),_,$(2)).log
-eco_bench_run = $(call simulate,$(2),$(ECO_BENCH_DIR)/$(1)/cells.v $(call eco_bench_files,$(1),$(3),$(4)) \
-  +test=$(subst $(comma), +,$(5)) +period_ns=0.937,$(call eco_bench_log,$(1),$(5)),BENCH PASS)
+# $(call bench_copy,COPY,PATCH): rtl/ with one fault, which must apply
+# without fuzz
+bench_copy = rm -rf $(BENCH_DIR)/$(1) && mkdir -p $(BENCH_DIR)/$(1) && \
+  cp -r rtl $(BENCH_DIR)/$(1) && \
+  patch -d $(BENCH_DIR)/$(1) -p1 -s --fuzz=0 --no-backup-if-mismatch < $(2) && \
+  $(call bench_cells,$(1),$(BENCH_DIR)/$(1)/rtl)
 
-# $(call eco_bench_miss,COPY,BENCH,MODULES,BENCH_FILES,RUN,EXPECTED): one run,
-# which must fail with the message given
-eco_bench_miss = if ( $(call eco_bench_run,$(1),$(2),$(3),$(4),$(5)) ); then \
+# $(call bench_run,COPY,RTL_DIR,BENCH,MODULES,BENCH_FILES,RUN): one run,
+# which must pass; a run such as random,seed=1 gives +test=random +seed=1
+bench_log = $(BENCH_DIR)/$(1)/$(subst $(comma),_,$(2)).log
+bench_run = $(call simulate,$(3),$(BENCH_DIR)/$(1)/cells.v $(call bench_files,$(2),$(4),$(5)) \
+  +test=$(subst $(comma), +,$(6)) +period_ns=0.937,$(call bench_log,$(1),$(6)),BENCH PASS)
+
+# $(call bench_miss,COPY,BENCH,MODULES,BENCH_FILES,RUN,EXPECTED): one run
+# on a faulty copy, which must fail with the message given
+bench_miss = if ( $(call bench_run,$(1),$(BENCH_DIR)/$(1)/rtl,$(2),$(3),$(4),$(5)) ); then \
     echo "$(1) $(5): not found"; exit 1; \
   fi; \
-  found=$$(grep -m 1 '$(6)' $(call eco_bench_log,$(1),$(5))); \
+  found=$$(grep -m 1 '$(6)' $(call bench_log,$(1),$(5))); \
   [ -n "$$found" ] || { echo "$(1) $(5): failed for another reason"; \
-                        tail -5 $(call eco_bench_log,$(1),$(5)); exit 1; }; \
+                        tail -5 $(call bench_log,$(1),$(5)); exit 1; }; \
   echo "$(1) $(5): $$found"
 
-# Every run of the design's bench and of the clear, with the checkers bound
-eco-bench-checks: $(ECO_SRC)/patched
-	@$(call eco_bench_copy,checked,eco/$(ECO)/rtl.patch)
-	@status=0; \
+# Every run of the design's bench and of the clear on rtl/ and tb/, with
+# the checkers bound
+bench-checks: FORCE
+	@rm -rf $(BENCH_DIR)/checked; $(call bench_cells,checked,rtl)
+	@passed=0; \
 	$(foreach run,$(DESIGN_RUNS) $(PORT_CLEAR_RUNS),\
-	  if ( $(call eco_bench_run,checked,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),$(run)) ); \
-	  then echo "$(run): PASS"; else echo "$(run): FAIL"; status=1; fi;) \
+	  if ( $(call bench_run,checked,rtl,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),$(run)) ); \
+	  then echo "$(run): PASS"; passed=$$((passed + 1)); else echo "$(run): FAIL"; fi;) \
 	$(foreach run,$(TILE_CLEAR_RUNS),\
-	  if ( $(call eco_bench_run,checked,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),$(run)) ); \
-	  then echo "$(run): PASS"; else echo "$(run): FAIL"; status=1; fi;) \
-	exit $$status
+	  if ( $(call bench_run,checked,rtl,sgx_clear_tb,$(TILE_MODULES),$(TILE_BENCH),$(run)) ); \
+	  then echo "$(run): PASS"; passed=$$((passed + 1)); else echo "$(run): FAIL"; fi;) \
+	echo "bench-checks: $$passed of $(CHECKED_RUNS) runs passed"; \
+	[ $$passed -eq $(CHECKED_RUNS) ]
 
 # Copies with one fault each, and the message that each run must fail with:
-#   Release 1.0 RTL     every run of the clear, each on its own checks
+#   no clear            every run of the clear, each on its own checks
 #   lost beat at clear  the runs of the tile bench, and the counter checker
 #                       in clear_window
 #   tbl_we twice        the table bus checker in the runs of the register port
+# The copy without the clear holds the register block of Release 1.0.
 # clear_idle and clear_reset cannot place a clear at a counted beat, and the
 # doubled strobe leaves every documented count, so those runs find the later
 # faults only through the checkers.
-eco-bench-fault: $(ECO_SRC)/patched
-	@$(call eco_bench_copy,release-1.0,)
-	@$(call eco_bench_copy,lost-beat,eco/$(ECO)/rtl.patch eco/$(ECO)/faults/lost_beat.patch)
-	@$(call eco_bench_copy,strobe-twice,eco/$(ECO)/rtl.patch eco/$(ECO)/faults/table_we_twice.patch)
-	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_idle,register 011 read)
-	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_reset,register 011 read)
-	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_window,outside)
-	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_procedure,expected 0000)
-	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_decode,expected 0000)
-	@$(call eco_bench_miss,release-1.0,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH),clear_reset_phases,clear across a register reset)
-	@$(call eco_bench_miss,release-1.0,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_traffic,clear at a counted beat: register)
-	@$(call eco_bench_miss,release-1.0,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_saturated,clear of a saturated counter at a counted beat: register)
-	@$(call eco_bench_miss,lost-beat,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_traffic,clear at a counted beat: register)
-	@$(call eco_bench_miss,lost-beat,sgx_clear_tb,$(ECO_TILE_RTL),$(TILE_BENCH),clear_saturated,clear of a saturated counter at a counted beat: register)
-	@$(call eco_bench_miss,lost-beat,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_window,expected 0001)
-	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_window,at a second edge)
-	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_procedure,at a second edge)
-	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_decode,at a second edge)
-	@$(call eco_bench_miss,strobe-twice,sgx_tb,$(ECO_TOP_RTL),$(TOP_BENCH) $(CHECKERS),clear_reset_phases,at a second edge)
+bench-fault: FORCE
+	@$(call bench_copy,no-clear,$(CLEAR_CASES)/no_clear.patch)
+	@$(call bench_copy,lost-beat,$(CLEAR_CASES)/lost_beat.patch)
+	@$(call bench_copy,strobe-twice,$(CLEAR_CASES)/table_we_twice.patch)
+	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_idle,register 011 read)
+	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_reset,register 011 read)
+	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_window,outside)
+	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_procedure,expected 0000)
+	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_decode,expected 0000)
+	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_reset_phases,clear across a register reset)
+	@$(call bench_miss,no-clear,sgx_clear_tb,$(TILE_MODULES),$(TILE_BENCH),clear_traffic,clear at a counted beat: register)
+	@$(call bench_miss,no-clear,sgx_clear_tb,$(TILE_MODULES),$(TILE_BENCH),clear_saturated,clear of a saturated counter at a counted beat: register)
+	@$(call bench_miss,lost-beat,sgx_clear_tb,$(TILE_MODULES),$(TILE_BENCH),clear_traffic,clear at a counted beat: register)
+	@$(call bench_miss,lost-beat,sgx_clear_tb,$(TILE_MODULES),$(TILE_BENCH),clear_saturated,clear of a saturated counter at a counted beat: register)
+	@$(call bench_miss,lost-beat,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_window,expected 0001)
+	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_window,at a second edge)
+	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_procedure,at a second edge)
+	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_decode,at a second edge)
+	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_reset_phases,at a second edge)
+
+# ----------------------------------------------------------------------------
+# Pin compatibility
+# ----------------------------------------------------------------------------
+# The tile's outline and pins, in its DEF and its abstract, and the top's
+# outline, ports and pin places must stay those of Release 1.1. The
+# manifests were written by scripts/pin_check.py --write from the layouts
+# that Release 1.1 handed off.
+.PHONY: pin-check pin-check-fault
+
+PIN_CASES     := tests/cases/release_1.1
+PIN_FAULT     := bcast_coord[0]
+
+# $(call pin_check,LEVEL,DEF,MORE_OPTIONS)
+pin_check = python3 scripts/pin_check.py --level $(1) --def $(2) --manifest $(PIN_CASES)/$(1)_pins.txt $(3)
+
+pin-check:
+	@status=0; \
+	$(call pin_check,$(TILE),$(BUILD)/$(TILE)/final.def,--lef $(BUILD)/$(TILE)/views/$(TILE).lef) \
+	  || status=1; \
+	$(call pin_check,$(TOP),$(BUILD)/$(TOP)/final.def) || status=1; \
+	exit $$status
+
+# A copy of the tile's DEF with one pin moved east by one M3 track, which
+# the check must name
+pin-check-fault: FORCE
+	@dir=$(BUILD)/pin-check-fault; rm -rf $$dir; mkdir -p $$dir; \
+	awk -v pin='$(PIN_FAULT)' \
+	  '/^TRACKS X .* LAYER M3 ;/ { step = $$7 + 0 } \
+	   /^PINS / { pins = 1 } \
+	   /^END PINS/ { pins = 0 } \
+	   pins && $$1 == "-" { moving = ($$2 == pin) } \
+	   moving && step > 0 && ($$2 == "FIXED" || $$2 == "PLACED") { $$4 += step; moving = 0; moved = 1 } \
+	   { print } \
+	   END { exit !moved }' $(BUILD)/$(TILE)/final.def > $$dir/$(TILE).def \
+	  || { echo "moved pin: $(PIN_FAULT) not moved"; exit 1; }; \
+	if ( $(call pin_check,$(TILE),$$dir/$(TILE).def,--lef $(BUILD)/$(TILE)/views/$(TILE).lef) ) \
+	     > $$dir/fault.log 2>&1; then \
+	  echo "moved pin: not found"; exit 1; \
+	fi; \
+	cat $$dir/fault.log; \
+	grep -qF 'difference: def pin $(PIN_FAULT) port 1 place: ' $$dir/fault.log \
+	  && grep -q '^PIN CHECK FAIL $(TILE): 1 differences$$' $$dir/fault.log \
+	  || { echo "moved pin: failed for another reason"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -620,14 +690,13 @@ handoff_check = mkdir -p $(1)/logs && status=0; \
       || status=1;) \
   echo "HANDOFF $$( [ $$status -eq 0 ] && echo PASS || echo FAIL) $(1)"; exit $$status
 
-# Release 1.1 hands off the ECO'd tile and the top with it, from the ECO's
-# build folder and the sign-off runs of the ECO configurations.
+# The release hands off both levels from the build folder, with the sign-off
+# runs sgx_tile and sgx_top. The runs name their inputs by the paths of the
+# configurations, under build/.
 RUN_SUFFIX    ?=
 RUN_BUILD     ?= build
 
-handoff:
-	$(MAKE) BUILD=$(ECO_DIR) SIGNOFF_DIR=$(SIGNOFF_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
-	  ALIGNMENT_DIR=$(ECO_TOP)/ir RUN_SUFFIX=_eco RUN_BUILD=build/eco handoff-build
+handoff: handoff-build
 
 handoff-build:
 	@rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_WORK)/$(TILE) $(HANDOFF_WORK)/$(TOP)
@@ -655,34 +724,38 @@ handoff-fault: FORCE
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-# Release 1.1: both levels of Release 1.0 to GDS, held to the databases that
-# Release 1.0 signed off, then the ECO, the sign-off of the changed tile and
-# of the top with it, and every project script on the released levels. The
-# tile goes first, since the top reads its views and its sign-off run's
-# power. A failing step does not stop the ones after it, and the target
-# fails at the end. A release is the same run under the release bars, at
-# which nothing may stand open. It compares its figures with the record that
-# the last make signoff wrote, so it does not record them itself.
+# Both levels to GDS by the flow from rtl/, the sign-off of the tile and of
+# the top with it, and every project script on the built levels. The top's
+# sign-off reads the tile's views and the report of its sign-off run. The
+# configurations read build/, so a run with BUILD elsewhere is refused. A
+# failing step does not stop the ones after it, and the target fails at the
+# end. A release is the same run under the release bars, at which nothing
+# may stand open, and its final DEF files must then equal the hashes in
+# eco/start.sha256 that a later ECO starts from. It compares its figures
+# with the record that the last make signoff wrote, so it does not record
+# them itself.
 .PHONY: signoff release
 
-SIGNOFF_FLAGS ?= --record
-ECO_SCRIPTS   := flat-timing level-figures scan-sim xprop
+SIGNOFF_FLAGS   ?= --record
+SIGNOFF_SCRIPTS := flat-timing level-figures scan-sim xprop floorplan-check ir-alignment \
+                   bench-checks pin-check
 
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) eco-start-check || { echo "eco-start-check: FAIL"; status=1; }; \
+	echo "make release: $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
 
 signoff:
+	@[ "$$(realpath -m $(BUILD))" = "$$(realpath -m build)" ] \
+	  || { echo "make signoff: the sign-off configurations read build/, not $(BUILD)"; exit 1; }
 	@status=0; \
 	$(MAKE) LEVEL=$(TILE) final views || status=1; \
 	$(MAKE) LEVEL=$(TOP) final || status=1; \
-	$(MAKE) eco-start-check || status=1; \
-	$(MAKE) eco || status=1; \
-	signoff run signoff/$(TILE)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for target in $(ECO_SCRIPTS); do \
-	  $(MAKE) BUILD=$(ECO_DIR) RTL="$(ECO_RTL)" $$target || { echo "$$target: FAIL"; status=1; }; \
-	done; \
-	for target in floorplan-check eco-ir-alignment eco-bench-checks; do \
+	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) LEVEL=$(TOP) $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	echo "make signoff $(SIGNOFF_FLAGS): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
@@ -695,17 +768,14 @@ ci: ci-layout ci-function
 
 ci-layout:
 	$(MAKE) LEVEL=$(TILE) synth place check equiv floorplan-check early
-	$(MAKE) LEVEL=$(TOP) synth early-synth
-	$(MAKE) $(ECO_TILE)/cones.tcl
-	$(MAKE) RTL="$(ECO_RTL)" xprop-$(TOP)
+	$(MAKE) LEVEL=$(TOP) synth early-synth xprop-$(TOP)
 
-# The bench of Release 1.1 at both levels, on the patched copy of the RTL
-# and the testbench; coverage and mutants once, at the top, whose RTL holds
-# every module of the tile too
-ci-function: eco-source
-	signoff run signoff/$(TILE)_eco.toml --only lock,design,bench \
+# The bench at both levels, with the runs of the counter clear; coverage
+# and mutants once, at the top, whose RTL holds every module of the tile too
+ci-function:
+	signoff run signoff/$(TILE).toml --only lock,design,bench \
 	  --out $(BUILD)/signoff/ci-$(TILE) -j $(THREADS)
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff/ci-$(TOP) -j $(THREADS)
 
 clean:

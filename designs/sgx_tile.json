@@ -42,7 +42,9 @@
       "tb/sgx_bench_pkg.sv",
       "tb/sgx_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/sgx_clear_review.svh"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -89,3 +89,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# ----------------------------------------------------------------------------
+# Bench runs of the counter clear
+# ----------------------------------------------------------------------------
+# The design's bench is held to twelve runs and may not reach inside the
+# design, so the runs of the clear stand in benches of their own. Those of
+# the register port use the top's bench. The edge-exact runs use a bench of
+# the tile alone, which holds tbl_addr on one counter and so sees it on
+# tbl_rdata after every edge.
+[[extra_bench]]
+top      = "sgx_tb"
+files    = ["rtl/sgx_reset_pipe.sv",
+            "rtl/sgx_stream_in.sv",
+            "rtl/sgx_bcast.sv",
+            "rtl/sgx_act_pipe.sv",
+            "rtl/sgx_regport_front.sv",
+            "rtl/sgx_regport_core.sv",
+            "rtl/sgx_regport.sv",
+            "rtl/sgx_top.sv",
+            "tb/sgx_model_pkg.sv",
+            "tb/sgx_bench_pkg.sv",
+            "tb/sgx_tb.sv"]
+inc      = ["tb/sgx_clear_review.svh"]
+plusargs = ["+test=clear_idle", "+test=clear_reset", "+test=clear_window", "+test=clear_procedure",
+            "+test=clear_decode", "+test=clear_reset_phases"]
+
+[[extra_bench]]
+top      = "sgx_clear_tb"
+files    = ["tb/sgx_model_pkg.sv", "tb/sgx_clear_tb.sv"]
+plusargs = ["+test=clear_traffic", "+test=clear_saturated"]
