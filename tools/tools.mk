@@ -8,11 +8,13 @@ SYNTH_TOOL    := gatesyn
 LAYOUT_TOOL   := laypnr
 EQUIV_TOOL    := eqcheck
 PICTURE_TOOL  := openroad
+EXTRACT_TOOL  := openroad
 SIGNOFF_TOOL  := signoff
 
 # Versions go into every stage key, so that a new tool reruns the flow
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
-                         $(EQUIV_TOOL) --version; $(SIGNOFF_TOOL) --version)
+                         $(EQUIV_TOOL) --version; $(SIGNOFF_TOOL) --version; \
+                         $(EXTRACT_TOOL) -version)
 
 ASAP7_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
 ss_libs        = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -48,7 +50,7 @@ layout = $(call layout_in,$(1),$(BUILD)/$(1),$(2),$(3))
 # $(call layout_in,LEVEL,DIR,SCRIPT,LOG): a level's script on another folder
 layout_in = FLOW_LEVEL=$(1) FLOW_DIR=$(2) FLOW_SDC=constraints/$(1)_func.sdc \
   FLOW_NETLIST=$(2)/synth.v FLOW_TOOL_SETTINGS="$(call layout_settings,$(1))" \
-  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(3) > $(4) 2>&1 \
+  FLOW_EXTRACTOR=$(EXTRACT_TOOL) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(3) > $(4) 2>&1 \
   || { tail -20 $(4); exit 1; }
 
 # ----------------------------------------------------------------------------
