@@ -15,6 +15,41 @@ set_routing_layers -signal $signal_layer_lowest-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+# The placer draws a gate towards the pin of its enable. The west activation
+# stage's gate stood at its box's west edge, 30 um from the root of the
+# subtree behind it, and that wire took 44 ps at SS against 32 at FF, so
+# the scan path from the ungated valid register into the gated data
+# registers kept only 20 ps of hold at SS. Each gate moves to the centre of
+# its registers before the tree is built.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {$sinks > 0} {
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+  }
+}
+puts "clock gates moved: $gates_moved"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 # Trees for clk and reg_clk grow from their pins at the south centre. Each

@@ -21,10 +21,20 @@ define_pdn_grid -name core -voltage_domains CORE
 # One M6 pair is centred on the strip's rows; the spine's pairs repeat from
 # it every 10.8 um.
 #
-# M8 and M9 carry the bumps' current across the die. Straps of 1.6 um need
-# 1.0 um to their neighbours (the kit's rule for wide metal), so a pitch of
-# 5.2 um gives each rail 31% of both layers, the share that the worst bump
-# alignment calls for.
+# The M5 straps repeat every 2.7 um for each rail, as in the tile. At
+# 10.8 um the spine's worst drop lay along the rails: the west activation
+# stage's clock leaves stand in one column 3.5 um from the nearest VSS
+# strap, and the rail from them to its stack held 2.8 mV of the 7.3 mV.
+#
+# M8 and M9 carry the bumps' current across the die. Each tile's current
+# comes in on the M7 pair at its centre and goes up to the nearest M8 strap
+# of its rail. M8 straps of 0.96 um with the 0.52 um that the kit's rule
+# asks beside them bring one of each rail within 1.5 um of every point of
+# that pair, where 1.6 um straps on a 5.2 um pitch left up to 2.6 um of
+# M7, and still give each rail 32% of the layer. M9 keeps 1.6 um straps,
+# which need 1.0 um to their neighbours, on a 5.2 um pitch (31% a rail),
+# under the bumps. Each layer keeps the share of at least 30% that the
+# worst bump alignment calls for.
 
 set strip_middle [expr {$strip_y + $strip_rows * $row_height / 2}]
 set m6_pair      [expr {0.288 + 1.512 + 0.288}]
@@ -42,10 +52,10 @@ set m7_offset    [expr {fmod($tile_centre - ($m7_spacing + $m7_width) / 2 - $cor
 
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M5 -width 0.120 -spacing 5.280 -pitch 10.80 -offset 2.700
+add_pdn_stripe -layer M5 -width 0.120 -spacing 1.230 -pitch 2.700 -offset 0.675
 add_pdn_stripe -layer M6 -width 0.288 -spacing 1.512 -pitch 10.80 -offset $m6_offset
 add_pdn_stripe -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -layer M8 -width 1.600 -spacing 1.000 -pitch 5.200 -offset 1.000
+add_pdn_stripe -layer M8 -width 0.960 -spacing 0.520 -pitch 2.960 -offset 1.000
 add_pdn_stripe -layer M9 -width 1.600 -spacing 1.000 -pitch 5.200 -offset 1.000
 
 # ----------------------------------------------------------------------------

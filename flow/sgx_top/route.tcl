@@ -29,15 +29,21 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 # extracted. Setup is left as routed: repaired here it sized down some
 # 12,000 cells, and the broadcast then missed by 100 ps once routed again.
 #
-# Timing sees the extracted wires only through a SPEF that is read back.
-# Sign-off's extraction keeps the clock tree's coupling to its neighbours,
-# which this one lumps to ground, and at FF it reads hold up to 9 ps worse
-# where launch and capture part near the root, as between the stream input
-# and the west broadcast, or at the tile pins. The margin is 12 ps, which
-# ends about 3 ps over at sign-off. A margin of 17 ps ended 8 ps over but
-# took 2,160 more delay cells.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/route_repair.spef
+# The hold repair is timed on parasitics from the open extractor that
+# sign-off runs. The router's own extraction read the clock trunk faster:
+# at FF it put the west broadcast registers' clock 12.6 ps earlier and the
+# stream input's 7.3 ps earlier than sign-off did, so the repair met 12.8 ps
+# of hold between them where sign-off read 2.7 ps. With the same SPEF the
+# router's timer gives sign-off's figure. The margin is 10 ps, which ended
+# 9.8 ps over at FF on that SPEF; 8 ps ended 6.4 ps over, and 12 ps 11.8 ps
+# over with 440 more delay cells. Setup keeps 30 ps, since a delay cell of
+# 76 ps on gather_ready otherwise took setup from 25 to 9 ps.
+write_def $build_dir/route_first.def
+set ::env(EXTRACT_DEF)       $build_dir/route_first.def
+set ::env(EXTRACT_BLOCK_LEF) $tile_lef
+set ::env(EXTRACT_SPEF)      $build_dir/route_repair.spef
+exec $::env(FLOW_EXTRACTOR) -no_splash -exit flow/sgx_top/extract.tcl \
+  >& $build_dir/route_extract.log
 foreach corner $platform_corners {
   read_spef -corner $corner $build_dir/route_repair.spef
 }
@@ -45,9 +51,8 @@ read_top_constraints
 foreach corner $platform_corners {
   read_spef -corner $corner $build_dir/route_repair.spef
 }
-
 global_route -start_incremental
-repair_timing -hold -hold_margin 12 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 
 # A delay cell put at the driver end of a long activation wire broke the
 # slew limit (0.42 ns) and setup by 23 ps, so slew and load are repaired
