@@ -169,6 +169,21 @@ ir-alignment: $(BUILD)/$(TOP)/$(TOP).bumps.toml
 
 congestion: $(BUILD)/$(TOP)/congestion.png
 
+# Drop maps of the sign-off runs: the tile, the top at the nominal bump map
+# and at each moved map, on one scale a level so that releases compare
+MAP_DIR := $(BUILD)/maps
+
+drop-maps:
+	@mkdir -p $(MAP_DIR); status=0; \
+	$(GDS_PYTHON) scripts/drop_map.py --run $(SIGNOFF_DIR)/$(TILE) --def $(BUILD)/$(TILE)/final.def \
+	  --title "$(TILE)" --scale-max 0.4 --output-prefix $(MAP_DIR)/$(TILE) || status=1; \
+	$(GDS_PYTHON) scripts/drop_map.py --run $(SIGNOFF_DIR)/$(TOP) --def $(BUILD)/$(TOP)/final.def \
+	  --title "$(TOP) nominal map" --scale-max 1.2 --output-prefix $(MAP_DIR)/$(TOP) || status=1; \
+	for shift in x0_y12.5 x0_y25 x0_y37.5 x12.5_y0; do \
+	  $(GDS_PYTHON) scripts/drop_map.py --run $(SIGNOFF_DIR)/ir_$$shift --def $(BUILD)/$(TOP)/final.def \
+	    --title "$(TOP) map $$shift" --scale-max 1.2 --output-prefix $(MAP_DIR)/$(TOP)_$$shift || status=1; \
+	done; exit $$status
+
 ifeq ($(LEVEL),$(TOP))
 final: $(BUILD)/$(TOP)/$(TOP).bumps.toml $(BUILD)/$(TOP)/congestion.png
 endif
@@ -738,7 +753,7 @@ handoff-fault: FORCE
 
 SIGNOFF_FLAGS   ?= --record
 SIGNOFF_SCRIPTS := flat-timing level-figures scan-sim xprop floorplan-check ir-alignment \
-                   bench-checks pin-check
+                   drop-maps bench-checks pin-check
 
 release:
 	@status=0; \
