@@ -133,6 +133,101 @@ for {set c 0} {$c < 8} {incr c} {
 puts "idle buffers removed: [remove_idle_buffers]"
 
 # ----------------------------------------------------------------------------
+# Clock buffers over the supply stacks
+# ----------------------------------------------------------------------------
+# A clock buffer or gate draws several times the current of its neighbours
+# on every edge. Along the 18 nm rails the drop to the nearest M2-M5 stack
+# was over a third of the tile's worst drop at the virus, so each such cell
+# is moved along its row until its middle lies between a VDD and a VSS strap
+# on M5, where its rails meet both stacks, and then fixed there.
+proc strap_centres {net_name layer_name} {
+  set block   [ord::get_db_block]
+  set centres {}
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  lsort -integer -unique $centres
+}
+
+proc stack_points {} {
+  set power  [strap_centres VDD M5]
+  set ground [strap_centres VSS M5]
+  set points {}
+  foreach x $power {
+    set nearest [lindex $ground 0]
+    foreach y $ground {
+      if {abs($y - $x) < abs($nearest - $x)} {
+        set nearest $y
+      }
+    }
+    lappend points [expr {($x + $nearest) / 2}]
+  }
+  return $points
+}
+
+proc fixed_spans {} {
+  set spans [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isFixed] || [$inst getPlacementStatus] eq "FIRM"} {
+      set box [$inst getBBox]
+      dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  return $spans
+}
+
+proc place_over_stacks {buffers} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set site   [[[lindex [$block getRows] 0] getSite] getWidth]
+  set points [stack_points]
+  set spans  [fixed_spans]
+  set moved  0
+  foreach inst $buffers {
+    set box    [$inst getBBox]
+    set width  [$box dx]
+    set row_y  [$box yMin]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set order  [lsort -integer -index 0 [lmap point $points {
+      list [expr {abs($point - $middle)}] $point
+    }]]
+    foreach candidate $order {
+      set x [expr {[$core xMin] + $site * round(([lindex $candidate 1] - $width / 2.0 \
+                   - [$core xMin]) / double($site))}]
+      if {$x < [$core xMin] || $x + $width > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach span [expr {[dict exists $spans $row_y] ? [dict get $spans $row_y] : {}}] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        dict lappend spans $row_y [list $x [expr {$x + $width}]]
+        incr moved
+        break
+      }
+    }
+  }
+  return $moved
+}
+
+set clock_cells [lmap cell [concat [get_cells clkbuf*] [get_cells -hierarchical -filter {ref_name =~ ICG*}]] {
+  [ord::get_db_block] findInst [get_full_name $cell]
+}]
+puts "clock cells over stacks: [place_over_stacks $clock_cells] of [llength $clock_cells]"
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Port budgets behind the tree
 # ----------------------------------------------------------------------------
 # Port delays now count from the mean arrival at the registers.

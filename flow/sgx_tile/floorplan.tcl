@@ -131,11 +131,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
-add_pdn_stripe -layer M5 -width 0.120 -pitch 2.700 -offset 0.675
+# The VDD and VSS straps on M5 stand in pairs, 0.072 um apart, so that a
+# clock cell placed across a pair meets the stacks of both rails. At 0.216 um
+# a strap takes 6, 4 and 3 cuts in its V2, V3 and V4 arrays, where 0.120 um
+# took 3, 2 and 2. The last VDD strap keeps its east edge, which sets the
+# east end of the M6 pins.
+add_pdn_stripe -layer M5 -width 0.216 -pitch 2.700 -offset 1.689 -spacing 0.072
 add_pdn_stripe -layer M6 -width 0.288 -pitch 8.100 -offset 2.025
 
 add_pdn_connect -layers {M1 M2}
-add_pdn_connect -layers {M2 M5}
+# The wide via rule puts one bar cut in V4, which the drop analysis counts
+# as a single cut, so the stacks take arrays of plain cuts.
+add_pdn_connect -layers {M2 M5} -dont_use_vias {M5_M4widePWR.*}
 add_pdn_connect -layers {M5 M6}
 pdngen
 
