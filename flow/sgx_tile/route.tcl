@@ -19,7 +19,7 @@ global_route -verbose \
 # adds are updated at the end.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 55
+repair_timing -setup
 detailed_placement
 global_route -end_incremental
 
@@ -60,7 +60,7 @@ foreach corner $platform_corners {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -setup_margin 75 {*}$hold_repair_options
+repair_timing -hold -hold_margin 10 -setup_margin 60 {*}$hold_repair_options
 repair_design
 detailed_placement
 filler_placement $fill_cells

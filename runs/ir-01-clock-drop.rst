@@ -1,0 +1,180 @@
+.. ============================================================================
+.. ir-01-clock-drop.rst : drop hot spots on the clock trees, diagnosis and fixes
+.. ============================================================================
+
+=================================================
+IR 01: Drop Hot Spots on the Clock Trees, Fixes
+=================================================
+
+1 Diagnosis
+===========
+
+Release 1.1 met the drop limits at both levels, but the worst point of every
+rail at every bump alignment was a clock-tree cell. The diagnosis read the
+voltages and currents that the sign-off solver wrote for the release runs
+tile-20-release and top-12-release and for the four moved bump maps of the
+top, with ``scripts/drop_points.py`` (worst points, straps, via cuts, local
+power) and ``scripts/drop_map.py`` (pictures). Nothing was solved again for
+it. The worst points are given in the following table, drop in percent of
+0.7 V.
+
+=====  ======================  ==================  =======  ==========================
+Level  Map                     Rail                Drop     Worst point
+=====  ======================  ==================  =======  ==========================
+tile   -                       VDD                 0.284    ``clkbuf_leaf_55_clk``
+tile   -                       VSS                 0.302    ``clkbuf_0_clk`` (root)
+top    nominal                 VDD                 0.878    ``clkbuf_9_3__f_clk``
+top    nominal                 VSS                 1.047    ``clkbuf_leaf_1__05898_``
+top    x + 12.5 um             VDD                 0.925    ``clkbuf_9_3__f_clk``
+top    y + 12.5 um             VSS                 1.100    ``clkbuf_leaf_1__05898_``
+=====  ======================  ==================  =======  ==========================
+
+Tile. Every one of the 20 worst points of each rail is a clock buffer, a
+clock gate or a cell on the same rail segment as one. About 60% of the worst
+drop is local: the cells within 2 um that draw nothing read 0.75 to 0.80 mV
+against 2.0 to 2.1 mV at the buffer. The local part splits into the 18 nm
+rail to the nearest M2-M5 stack (up to 1.3 um, 31 to 38% of the drop), the
+stack itself (3, 2 and 2 cuts in V2, V3 and V4), and the M5 strap and its
+two-cut via up to the M6 pin strap. A leaf buffer draws 34 to 47 uW on a
+2.7 um rail segment whose flops draw 1 to 3 uW each, so the clock tree
+gives about 1.8 mV of the worst 2.0 mV. By the split below the clock tree is
+about three quarters of the tile's power.
+
+Top. The VSS peak is the gated tree of the west activation stage, whose root
+and five leaves stand in one column at x = 215.7 um with the stage's bus
+repeaters, 3.5 um from one VSS strap on M5 and 7.3 um from the next, since
+the spine's M5 straps stood 10.8 um apart for each rail. The rail from that
+column to its stack holds 2.8 mV of the 7.3 mV. The VDD peaks lie in the
+spine's top 10 um, whose nearest VDD strap on M6 lies over the tile row and
+exists only in the channels, so those rows reach VDD through up to 9.8 um of
+M5. About two thirds of each peak is the clock tree's current. Once both
+spots are cleared, the worst point becomes a tile's centre feed point, where
+sign-off takes each tile's whole current in, at about 0.86%.
+
+The power split at the virus is given in the following table, in mW. The
+clock tree is the clock buffers and gates with the flops' internal power,
+which stands in for their clock pins and so makes it an upper estimate.
+
+=====  ============  ===========  ==========  ==========  ======
+Level  Clock buffers Clock gates  Flops       Rest        Total
+=====  ============  ===========  ==========  ==========  ======
+tile   2.819         2.494        7.261       4.414       16.988
+top    1.956         0.049        1.985       10.967      14.956
+=====  ============  ===========  ==========  ==========  ======
+
+The clock tree is 74% of the tile's power and 27% of the top's own cells.
+
+Placement density. Global placement of the tile at a density of 0.62
+against 52% of the core packs the centre 40 um to 63.5% and leaves the west
+and east 10 um at 27%. The centre draws 2.33 uW/um2 against a mean of 1.67,
+and its hottest 5 um bins (4 to 4.7 times the mean) are flop banks whose
+power is 85 to 97% clock tree. The density target does concentrate the
+current, but spreading to the routed 57.5% would take about 10% off the
+centre's power per area, worth 0.1 to 0.15 mV at the peaks, which single
+buffers on their rails set. It was therefore not done, since it also
+stretches the clock and data wires that timing rests on.
+
+The maps of Release 1.1 are ``runs/img/drop-1.1-*.png`` (tile, top at the
+nominal map, and each top rail at its worst alignment).
+
+2 Fixes
+=======
+
+Each fix is in the flow scripts, with its reason beside it.
+
+Top:
+
+* M5 straps every 2.7 um for each rail in the spine and the strip, as in
+  the tile, in place of 10.8 um (``flow/sgx_top/power_grid.tcl``).
+* M8 straps of 0.96 um on a 2.96 um pitch, in place of 1.6 um on 5.2 um, so
+  that a strap of each rail lies within 1.5 um of every point of a tile's
+  centre M7 pair. Each rail keeps 32% of the layer.
+* Clock gates moved to the centre of their registers before the tree is
+  built (``flow/sgx_top/cts.tcl``). The west activation gate stood 30 um
+  from its subtree's root, at its box's edge next to the enable's pin.
+* The hold repair after detailed routing is timed on parasitics from the
+  open extractor that sign-off runs (``flow/sgx_top/extract.tcl``), with a
+  margin of 10 ps and 30 ps of setup kept. This is the cause of the top's
+  small hold at FF at sign-off: on the Release 1.1 top, the router's timer
+  gave the stream-input to west-broadcast path 12.84 ps with the flow's
+  SPEF and 2.73 ps with sign-off's, which is sign-off's own figure. The
+  sign-off extraction put the capture clock 12.6 ps and the launch clock
+  7.3 ps later, along the trunk wires.
+
+Tile:
+
+* M5 straps in VDD and VSS pairs 0.072 um apart, 0.216 um wide, with arrays
+  of plain cuts in the M2-M5 stacks (6, 4 and 3 cuts against 3, 2 and 2)
+  (``flow/sgx_tile/floorplan.tcl``).
+* Each clock buffer and gate moved along its row after the tree until it
+  stands across a strap pair, so that both its rails meet a stack beside it
+  (``flow/sgx_tile/cts.tcl``).
+* Repair keeps 55 ps of setup at global route and 75 ps in the hold repair
+  (``flow/sgx_tile/route.tcl``).
+
+The spine's missing VDD strap on M6 in its top 10 um was not added. With M5
+at 2.7 um those rows read 0.45 to 0.51% against the tile feed points' 0.75
+to 0.85%.
+
+3 Runs
+======
+
+The top was judged on the Release 1.1 tile, each run from the stage that
+changed, on 4 to 6 threads; the flow is deterministic over the thread
+count (run e0 repeats Release 1.1's figures exactly). Timing is the router's
+timer on the open extractor's SPEF of the final layout, which gave
+sign-off's figures on Release 1.1 (e0), setup at SS and hold at SS and FF in
+ps. The drop is sign-off's own ``--only power,ir`` run, over the five bump
+maps where given, with each tile at 16.988 mW. Latency is the mean arrival
+at the top's own flops at SS from ``make census``.
+
+=====  ==========================================  =====  =====  =====  =======  =====  =======  =========  =========
+Run    Change                                      Setup  Hold   Hold   Hold     Lat.   Power    VDD worst  VSS worst
+                                                   SS     SS     FF     cells           mW       %          %
+=====  ==========================================  =====  =====  =====  =======  =====  =======  =========  =========
+e0     Release 1.1 scripts                         25.35  27.99  2.73   2,893    358.4  150.86   0.925      1.100
+e1     M5 every 2.7 um                             9.06*  -      -      2,833    387.6  151.26   0.860      0.861
+e2     e1, hold on open extractor, margin 8        -      20.14  6.42   2,270    -      -        -          -
+e3_10  e1, as e2 with margin 10                    -      20.14  9.76   2,616    387.5  -        -          -
+e3_12  e1, as e2 with margin 12                    -      20.14  11.79  3,059    -      -        -          -
+e4     e3_10, gates at their registers, M8 at      30.04  28.48  9.26   2,131    381.1  150.89   0.852      0.832
+       2.96 um
+e5     e4 with M5 every 5.4 um                     29.48  24.82  5.77   2,416    375.1  -        -          -
+=====  ==========================================  =====  =====  =====  =======  =====  =======  =========  =========
+
+\* the flow's own figure, on gather_ready through a delay cell of 76 ps,
+which the hold repair's kept setup then removed (e2).
+
+In e1 and e2 the worst drop of both rails moved to the tile feed points (VSS
+0.839% nominal, 0.861% at y + 12.5 um); the spine's worst clock buffer read
+0.558 and 0.595%. In e2 and e3 the SS hold of 20.14 ps was a scan path from
+the ungated ``west_valid`` into the gated activation data, whose gate stood
+30 um from its subtree's root; moving the gates (e4) took it to 28.5 ps. In
+e4 no clock cell is a rail's worst point at any map: the worst are tile feed
+points, 0.852% VDD at y + 25 um and 0.832% VSS at x + 12.5 um, where the
+spine's worst clock cells read 0.506% and 0.578%.
+
+The top's mean clock latency rose by 17 to 29 ps in every run with the
+denser M5 grid, already at the clock tree (the tile pins' arrival 133 to
+148 ps), since the placement came out different; M5 every 5.4 um (e5) gave
+back only part of it and lost 3 ps of SS hold. It is the one figure of the
+top's in this table that stays above Release 1.1.
+
+The tile's fixes were judged on the folded RTL by the tile's own sign-off
+``--only power,ir`` run of its final layout: 0.165% VDD at
+``clkbuf_leaf_56_clk`` and 0.149% VSS at ``clkbuf_leaf_10_clk``, against
+0.284% and 0.302%, at 17.187 mW against 16.988. The drop is now spread: the
+clock buffers no longer stand at a rail's middle, so their drop is near that
+of the cells around them, but they remain the worst points, and the power
+rose by 0.2 mW with 57 more clock buffers than Release 1.1's 126. A record
+of the tile's other trial layouts was not kept.
+
+4 Not Checked
+=============
+
+The drop of each trial was not solved again with the fixes' own figures
+before they were run; the diagnosis' estimates were used to rank them only.
+The path split of Section 1 comes from the sign-off solver's segment
+currents, whose sums came out 0.83 to 1.4 times the solved drop, so its
+shares are approximate. The sign-off figures of the release layouts are in
+record Release 03.
