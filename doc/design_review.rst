@@ -314,11 +314,11 @@ Every fault was in the documents. None needed a change of the RTL patch. The
 findings, the fixes made in the Salvia-SGX Interfaces document, the
 Salvia-SGX Specification and the Salvia-SGX Integration document, and the
 runs and checkers that test them are given in the following table. The runs
-named ``clear_*`` are extra benches of the sign-off configurations of
-Release 1.1, since the design's bench holds twelve runs. The two checkers,
+named ``clear_*`` are extra benches of the sign-off configurations, since
+the design's bench holds twelve runs. The two checkers,
 ``sgx_counter_check`` and ``sgx_table_bus_check``, are bound into the tile's
 register block and the top's register port, and run in every run of the
-simulator's bench (``make eco-bench-checks``), because sign-off refuses a
+simulator's bench (``make bench-checks``), because sign-off refuses a
 bench that reaches inside the design.
 
 .. list-table::
@@ -412,3 +412,55 @@ clear raised in the first cycle after ``reg_rst_n`` rises is served once, and
 the register reset leaves the counters. Writes to tile registers 19 to 31 and
 to 0x102 to 0x1FF are ignored. The register port model of the Salvia-SGX Model
 Checking document holds no counters, so it does not cover the clear.
+
+5 Review of the drop fixes (Release 1.2)
+========================================
+
+Release 1.2 moves no register, port or pin. It changes the supply grids of
+both levels, the clock cells' places and the top's hold repair, to clear
+the drop hot spots that stood on the clock trees. A reader who had no part
+in the fixes was given the Specification (Sections 15 and 16), record IR 01
+and the changes to the layout scripts, with the trial layouts, and looked
+for a hot spot moved rather than cleared, a bump alignment or rail left out,
+timing given back at a corner or mode, and a fix that only one level or one
+tile position gets. The findings, their fixes and the runs that test them
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The top had only been timed with the Release 1.1 tile. With the
+       trial tile's FF view (repair keeping 55 and 75 ps of setup) on the
+       trial top, hold at FF failed by 4.5 ps at ``pe_ret_psum[98]`` of
+       tile 3, 25 endpoints on tiles 3 and 4. The tile's hold requirement
+       at those pins rose from about -5 to +31 ps.
+     - serious
+     - The tile's repair keeps Release 1.1's setup bounds, and the top is
+       built on that tile's own views (record IR 01, Section 3, run t2).
+     - runs tile-21-signoff and top-13-signoff, flat timing
+   * - 2
+     - Record IR 01 listed the tile's repair bounds of 55 and 75 ps as a
+       fix, and quoted the tile's drop of a trial built with them.
+     - minor
+     - The record gives the bounds as tried and withdrawn, names the trial,
+       and takes the release's figures from its own runs.
+     - record IR 01, record Release 03
+   * - 3
+     - The top's grid comment said that each tile's current comes in on its
+       centre M7 pair. In the layout 11 M7 pairs cross every tile's M6
+       pins, so the finer M8 pitch lowers the sign-off model's feed-point
+       figure more than any real path's drop. The comment also gave the
+       kit's wide-metal spacing as 0.52 um, where the rule is 0.50 um.
+     - minor
+     - The comment names the sign-off model, and gives 0.52 um as chosen
+       above the rule. The model's limit stands in the README's known
+       limits.
+     - the top's drop check at the five bump maps
+

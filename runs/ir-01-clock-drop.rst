@@ -109,8 +109,9 @@ Tile:
 * Each clock buffer and gate moved along its row after the tree until it
   stands across a strap pair, so that both its rails meet a stack beside it
   (``flow/sgx_tile/cts.tcl``).
-* Repair keeps 55 ps of setup at global route and 75 ps in the hold repair
-  (``flow/sgx_tile/route.tcl``).
+* The tile's repair kept 55 ps of setup at global route and 75 ps in the
+  hold repair in trial b9. This was withdrawn (Section 3, run t1), and the
+  release keeps Release 1.1's bounds.
 
 The spine's missing VDD strap on M6 in its top 10 um was not added. With M5
 at 2.7 um those rows read 0.45 to 0.51% against the tile feed points' 0.75
@@ -161,13 +162,46 @@ back only part of it and lost 3 ps of SS hold. It is the one figure of the
 top's in this table that stays above Release 1.1.
 
 The tile's fixes were judged on the folded RTL by the tile's own sign-off
-``--only power,ir`` run of its final layout: 0.165% VDD at
+``--only power,ir`` run of the final layout of trial b9, which also kept
+the setup bounds of 55 and 75 ps: 0.165% VDD at
 ``clkbuf_leaf_56_clk`` and 0.149% VSS at ``clkbuf_leaf_10_clk``, against
 0.284% and 0.302%, at 17.187 mW against 16.988. The drop is now spread: the
 clock buffers no longer stand at a rail's middle, so their drop is near that
 of the cells around them, but they remain the worst points, and the power
 rose by 0.2 mW with 57 more clock buffers than Release 1.1's 126. A record
 of the tile's other trial layouts was not kept.
+
+The top was then run on the Release 1.2 tile, whose views changed the
+tile pins' timing, on 14 threads. Run t1 is the tile with 55 ps of setup
+kept at its global route and 75 ps in its hold repair; its PE inputs asked
+about 22 ps more hold of the top (``pe_dst_ready[12]``, 59.9 to 81.6 ps at
+SS in the timing view) and 23 ps less setup, and the top's padding of them
+left setup at -7.9 ps. Run t2 keeps Release 1.1's bounds in the tile and is
+the layout of record Release 03. Runs t3 and t4 were two attempts at the
+top's hold on t2's tile. The figures are given in the following table, in
+the units of the table above; the tile's setup and hold are the flow's own.
+
+=====  ==========================================  =====  =====  =====  =====  =====  =======
+Run    Change                                      Tile   Tile   Top    Top    Top    Top hold
+                                                   setup  hold   setup  hold   hold   cells
+                                                                 SS     SS     FF
+=====  ==========================================  =====  =====  =====  =====  =====  =======
+t1     tile repair keeps 55 and 75 ps of setup     81.65  9.65   -7.89  26.59  9.85   2,814
+t2     tile repair as in Release 1.1               59.58  9.93   28.27  15.53  2.79   2,095
+t3     t2, top hold repair keeps 20 ps of setup    59.58  9.93   20.99  15.53  4.57   2,097
+t4     t2, the tree builder sizes the top's gates  59.58  9.93   30.54  25.26  1.77   2,295
+=====  ==========================================  =====  =====  =====  =====  =====  =======
+
+In t2 the top's worst hold at SS is again a scan path from an ungated
+register into a gated one, ``out_valid[1]`` into ``out_coord[11]`` of merge
+node 4, behind an ICGx2 that took 58 ps at SS into 10 fF. At FF the worst
+hold is a PE return input whose setup (28.3 ps) lies below the 30 ps that
+the hold repair keeps, so the repair left it. Letting the repair use 10 ps
+of that setup (t3) took FF hold only to +4.6 ps and setup to +21.0 ps.
+Letting the tree builder size the gates, as the tile's does (t4), took the
+gates to ICGx8DC in SLVT and SS hold to +25.3 ps, but the tree came out
+different and FF hold fell to +1.8 ps on ``pe_dst_value[194]``. Neither was
+kept, and t2 went to sign-off.
 
 4 Not Checked
 =============
