@@ -11,10 +11,9 @@ Salvia-SGX Hand-off
 
 The hand-off holds the tile ``sgx_tile`` and the top ``sgx_top`` each in a
 folder of its own, ``BUILD/handoff/sgx_tile`` and ``BUILD/handoff/sgx_top``.
-It is built by ``make handoff`` and is never committed. For Release 1.1 it
-holds the tile after the counter-clear ECO and the top's Release 1.0 layout
-with that tile, taken from the ECO's build folder, with the power and drop
-of the sign-off runs of the ECO configurations. The files of each level are given in the following table, where
+It is built by ``make handoff`` and is never committed. For Release 1.2 it
+holds both levels as the flow builds them from the RTL, with the power and
+drop of their sign-off runs. The files of each level are given in the following table, where
 LEVEL stands for the level's name.
 
 ===============================  ===============================================  ======================
@@ -74,9 +73,9 @@ clock arrival of the registers, so a reader needs that file or must replace
 the reference pins.
 
 The power and drop reports are taken from the sign-off folder
-(``SIGNOFF_DIR``, default ``BUILD/signoff``), from the runs of the ECO
-configurations (``sgx_tile_eco`` and ``sgx_top_eco``), and from the bump
-alignment folder of the ECO (``BUILD/eco/sgx_top/ir``). Each sign-off report
+(``SIGNOFF_DIR``, default ``BUILD/signoff``), from the runs of
+``sgx_tile`` and ``sgx_top``, and from the bump alignment folder
+(``BUILD/sgx_top/ir``). Each sign-off report
 lists the sha256 of the DEF that it read. A run of another layout, or a
 missing run, report or figure, fails the target, and the level's summary
 names the run. The GDS is not compared this way, because a new stream of

@@ -12,12 +12,13 @@ Salvia-SGX Integration
 1.1 Outline
 -----------
 
-This document describes Release 1.1, whose one change from Release 1.0 is
-the counter clear of Section 5: a write to a tile's ``serialized_beats`` or
-``pass_ends`` clears that counter. The tile was changed by an ECO on its
-routed layout, and the top's own layout is that of Release 1.0, so the
-outline and the pins are unchanged. The tile's timing models were written
-again from the changed layout.
+This document describes Release 1.2. Both levels are built by the flow from
+RTL that holds the counter clear of Release 1.1 (Section 5): a write to a
+tile's ``serialized_beats`` or ``pass_ends`` clears that counter. Release
+1.2 changes the supply grids and the places of the clock cells of both
+levels, to clear the drop hot spots that stood on the clock trees. The
+outline, the pins and their places are those of Release 1.1, which
+``make pin-check`` compares with a manifest of the Release 1.1 layouts.
 
 Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
@@ -216,7 +217,7 @@ are given in the following table.
      - Rails of 0.018 um on every cell row
    * - M5
      - spine, strip
-     - 0.120 um, VDD and VSS pairs every 10.8 um
+     - 0.120 um, each net every 2.7 um
    * - M6
      - spine, strip
      - 0.288 um, VDD and VSS pairs every 10.8 um, one pair centred on the
@@ -227,8 +228,8 @@ are given in the following table.
        twelfth of the tile pitch), one pair astride each tile's centre
    * - M8
      - whole die
-     - 1.6 um at 1.0 um spacing, VDD and VSS alternating, each net every
-       5.2 um
+     - 0.96 um at 0.52 um spacing, VDD and VSS alternating, each net every
+       2.96 um
    * - M9
      - whole die
      - 1.6 um at 1.0 um spacing, VDD and VSS alternating, each net every

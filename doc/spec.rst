@@ -630,8 +630,8 @@ outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
 core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
 floorplan. The clock tree and the hold repair bring the routed tile to
 57.5%. These are the frozen outline's figures, measured by the tile's whole
-sign-off in run tile-17-signoff (Runs, Section 1), whose layout is the
-release's.
+sign-off in run tile-21-signoff (Runs, Section 1) of Release 1.2, whose
+outline and pins equal those of Release 1.0 and 1.1.
 
 The forward path runs from south to north in bands. The beat FIFO and route
 setup lie along the south edge under the ``bcast_*`` pins, followed by the
@@ -674,7 +674,7 @@ With the frozen tile, positions on the 0.432 um site step give a pitch of
 134.352 um, channels of 9.936 um and tile k at x = 5.184 + 134.352k um. The
 die is 1,075.248 x 136.080 um (146,320 um\ :sup:`2`): the spine's 47.52 um,
 the tile band, one spare row and the strip's 16 rows (4.32 um). Run
-top-09-signoff (Runs, Section 1) measured these figures, with 60.6% of the
+top-13-signoff (Runs, Section 1) measured these figures, with 60.6% of the
 core covered by the tiles and the top's own cells.
 
 The spine height is set by its busiest cut, between a quarter point and the
@@ -730,6 +730,25 @@ the port strip, M7 straps over the whole die that cross every tile M6 strap,
 and M8 and M9 straps under the bumps. Hot spots over the network and where
 clock buffers crowd the flop rows are cleared with straps, vias and spread
 clock buffers, never at the cost of timing.
+
+In the tile the M5 straps stand in VDD and VSS pairs 0.072 um apart, each
+0.216 um wide, on a pitch of 2.7 um, and the stacks from the M2 rails up to
+them are arrays of plain cuts (6, 4 and 3 cuts in V2, V3 and V4). After the
+clock tree is built, every clock buffer and clock gate is moved along its
+row until it stands across a strap pair, so that both of its rails meet a
+stack beside it. A clock buffer draws several times its neighbours'
+current on every edge, and in Release 1.1 the 18 nm rail from such a buffer
+to the nearest stack held about a third of the tile's worst drop.
+
+In the top's spine and port strip the M5 straps repeat every 2.7 um for each
+rail, as in the tile, in place of 10.8 um. The M8 straps are 0.96 um wide
+on a 2.96 um pitch, which gives each rail 32% of the layer and brings a
+strap of each rail within 1.5 um of every point of an M7 strap. The M9
+straps stay 1.6 um wide on a 5.2 um pitch. Each clock gate of the top is
+placed at the centre of its registers before the tree is built, so that it
+stands at the root of its subtree. Record IR 01 gives the diagnosis that
+led to these choices, and the README gives the drops that they reach at
+each bump map.
 
 The top's M7 straps come in VDD and VSS pairs of 0.544 um at the least
 spacing of 0.072 um, on a pitch of 11.196 um, a twelfth of the tile pitch.
@@ -871,8 +890,8 @@ trial synthesis decides the outline.
 -----------------
 
 The plan estimated 28,000 cells for the tile and 16,000 for the top's own
-logic, about 240,000 placed cells in all. The release run's layouts (record
-Release 01) hold the cells in the following table, counted by ``make census``
+logic, about 240,000 placed cells in all. The layouts of Release 1.2 (record
+Release 03) hold the cells in the following table, counted by ``make census``
 on each level's final database, without fill and decap.
 
 .. list-table::
@@ -884,17 +903,17 @@ on each level's final database, without fill and decap.
      - Top
      - All levels
    * - Logic from synthesis
-     - 20,502
-     - 8,599
-     - 172,615
+     - 20,470
+     - 8,597
+     - 172,357
    * - Scan flops
      - 9,541
      - 5,425
      - 81,753
    * - Clock gates
-     - 429
+     - 385
      - 73
-     - 3,505
+     - 3,153
    * - Port buffers
      - 1,451
      - 8,853
@@ -908,55 +927,53 @@ on each level's final database, without fill and decap.
      - 0
      - 56
    * - Clock buffers
-     - 126
-     - 239
-     - 1,247
+     - 121
+     - 266
+     - 1,234
    * - Hold delay cells
-     - 1,476
-     - 2,893
-     - 14,701
+     - 1,419
+     - 2,095
+     - 13,447
    * - Repair buffers and rebuilt logic
-     - 1,947
-     - 9,998
-     - 25,574
+     - 1,879
+     - 11,749
+     - 26,781
    * - Placed cells
-     - 36,703
-     - 40,607
-     - 334,231
+     - 36,497
+     - 41,585
+     - 333,561
    * - Placed cells without taps
-     - 35,479
-     - 36,080
-     - 319,912
+     - 35,273
+     - 37,058
+     - 319,242
    * - Cells from synthesis
-     - 30,752
-     - 14,897
-     - 260,913
+     - 30,730
+     - 14,905
+     - 260,745
 
 The tile synthesizes to 10% more cells than the estimate, because it holds
 9,541 flops against the estimate's 7,000 (Section 17 counts the registers
 that this specification names). Layout adds one port buffer for each of its
 1,452 signal pins, taps every 25 um along each row, and about 1,900 repair
-cells. The clock tree adds 126 buffers and copies 106 clock gates
-(Section 13). Hold repair adds 1,476 delay cells, mostly on the broadcast,
-PE return and scan shift paths, since every port path starts at the mean
-clock arrival and the 5% derates act on the whole clock path.
+cells. The clock tree adds 121 buffers and copies clock gates (Section 13).
+Hold repair adds 1,419 delay cells, mostly on the broadcast, PE return and
+scan shift paths, since every port path starts at the mean clock arrival
+and the 5% derates act on the whole clock path.
 
 The top synthesizes to 7% fewer cells than the estimate. Its layout adds
 the 7,680 buffers of the port strip, one for each PE pin of the tiles, and
-1,157 more at its own ports. Its rows span 1,074 um, and their taps are
+1,173 more at its own ports. Its rows span 1,074 um, and their taps are
 4,527 cells. The broadcast, the merge tree and the activation bus run up to
-490 um along the spine, and repair buffers them with about 9,900 cells,
-which is most of the difference. Hold repair adds 2,893 delay cells, almost
+490 um along the spine, and repair buffers them with about 11,700 cells,
+which is most of the difference. Hold repair adds 2,095 delay cells, almost
 all on the stream and PE return inputs, whose paths start at the mean clock
 arrival. The PE return buffers of the strip are themselves delay cells, so
 those paths need no second cell.
 
-The planned size of the design is therefore about 36,700 placed cells in
-each tile and about 40,600 in the top, or about 334,000 placed cells in all
-(320,000 without taps). Neither level was padded or cut to meet the earlier
-estimate. The counter clear of Release 1.1 (Section 19.1) replaced the 124
-cells of the counters' old logic in each tile with 133 new ones, so a tile
-holds 36,712 placed cells and the design 334,303 (record ECO 01).
+The planned size of the design is therefore about 36,500 placed cells in
+each tile and about 41,600 in the top, or about 334,000 placed cells in all
+(319,000 without taps). Neither level was padded or cut to meet the earlier
+estimate.
 
 The risks are listed in the following table with the run that judges each.
 
@@ -989,10 +1006,12 @@ The risks are listed in the following table with the run that judges each.
 The RTL is frozen (Section 2), and the outline of each level is one of the
 sign-off limits. Figures in this specification that depend on layout name
 the run that measured them, and the records of those runs give the detail.
-The frozen RTL and testbench still build the Release 1.0 databases. The one
-late change of Release 1.1, the counter clear of Section 19.1, stands as a
-patch of the RTL and a patch of the testbench, which the build applies to a
-copy before the ECO stage.
+The one late change, the counter clear of Section 19.1, was made in Release
+1.1 as an ECO and is folded into the RTL and the testbench from Release
+1.2, whose layouts the flow builds from that RTL. A later change is made as
+patches that the build applies to a copy, with the ECO stage on the
+release's routed tile, whose final DEF files the build checks against
+their hashes first.
 
 19 Late changes
 ===============
@@ -1018,9 +1037,10 @@ beat leaves the route register. The Salvia-SGX Interfaces document gives the
 outcome for the host, the procedure for exact counts per pass and the
 outcome with the resets in its Sections 7.2, 7.6 and 10.3.
 
-The change is made as an ECO on the routed tile of Release 1.0. The frozen
-RTL and layout scripts stay as they are, so that the build still makes the
-Release 1.0 databases. The change to the RTL and to the testbench is a patch
+Release 1.1 made the change as an ECO on the routed tile of Release 1.0,
+and Release 1.2 folds it into the RTL and the testbench. In Release 1.1 the
+frozen RTL and layout scripts stayed as they were, so that the build still
+made the Release 1.0 databases. The change to the RTL and to the testbench is a patch
 that the build applies to a copy, and the ECO stage takes the resynthesized
 logic of the two counters into the routed tile. The top's own layout is not
 changed, and it is signed off with the views of the changed tile.

@@ -1,3 +1,3 @@
 # Written by make eco-start-hashes: final DEF files, relative to the build folder
-baa2276f0bd860f764eeeb1a37b9fa0afe59fbe34d8add17e1344ca410589832  sgx_tile/final.def
-67062a4dc17950de370921f45b0a06b1baf2ccb3fb1a9a46f8a89193ddc1e5d6  sgx_top/final.def
+a0b9ecaee175f79021bb7181d3688dd92643a3f9b24081f44ba358bbcaf9229c  sgx_tile/final.def
+f71c09b6db1667a279493d36e15251f9c7598a126b3439aa9a3a4c0648d7bc9a  sgx_top/final.def

@@ -55,12 +55,12 @@ The power split at the virus is given in the following table, in mW. The
 clock tree is the clock buffers and gates with the flops' internal power,
 which stands in for their clock pins and so makes it an upper estimate.
 
-=====  ============  ===========  ==========  ==========  ======
-Level  Clock buffers Clock gates  Flops       Rest        Total
-=====  ============  ===========  ==========  ==========  ======
-tile   2.819         2.494        7.261       4.414       16.988
-top    1.956         0.049        1.985       10.967      14.956
-=====  ============  ===========  ==========  ==========  ======
+=====  =============  ===========  ==========  ==========  ======
+Level  Clock buffers  Clock gates  Flops       Rest        Total
+=====  =============  ===========  ==========  ==========  ======
+tile   2.819          2.494        7.261       4.414       16.988
+top    1.956          0.049        1.985       10.967      14.956
+=====  =============  ===========  ==========  ==========  ======
 
 The clock tree is 74% of the tile's power and 27% of the top's own cells.
 
@@ -110,8 +110,8 @@ Tile:
   stands across a strap pair, so that both its rails meet a stack beside it
   (``flow/sgx_tile/cts.tcl``).
 * The tile's repair kept 55 ps of setup at global route and 75 ps in the
-  hold repair in trial b9. This was withdrawn (Section 3, run t1), and the
-  release keeps Release 1.1's bounds.
+  hold repair in trials b8 and b9. This was withdrawn (Section 3, run t1),
+  and the release keeps Release 1.1's bounds.
 
 The spine's missing VDD strap on M6 in its top 10 um was not added. With M5
 at 2.7 um those rows read 0.45 to 0.51% against the tile feed points' 0.75
@@ -161,15 +161,36 @@ denser M5 grid, already at the clock tree (the tile pins' arrival 133 to
 back only part of it and lost 3 ps of SS hold. It is the one figure of the
 top's in this table that stays above Release 1.1.
 
-The tile's fixes were judged on the folded RTL by the tile's own sign-off
-``--only power,ir`` run of the final layout of trial b9, which also kept
-the setup bounds of 55 and 75 ps: 0.165% VDD at
-``clkbuf_leaf_56_clk`` and 0.149% VSS at ``clkbuf_leaf_10_clk``, against
-0.284% and 0.302%, at 17.187 mW against 16.988. The drop is now spread: the
-clock buffers no longer stand at a rail's middle, so their drop is near that
-of the cells around them, but they remain the worst points, and the power
-rose by 0.2 mW with 57 more clock buffers than Release 1.1's 126. A record
-of the tile's other trial layouts was not kept.
+The tile's trials ran on the folded RTL, each judged by the tile's own
+sign-off ``--only power,ir`` run of its final layout, and by ``--only
+timing`` where the table gives sign-off slacks; the others are the flow's
+own figures. The gap is the worst clock cell's drop less the worst other
+cell's, per rail, in percentage points. They are given in the following
+table, drop in percent, slack in ps, power in mW at the virus.
+
+=====  ==========================================  =====  =====  ==============  ===========  ===========  =======  ======
+Run    Change                                      VDD    VSS    Gap VDD / VSS   Setup SS     Hold SS/FF   Hold     Power
+                                                                                                           cells
+=====  ==========================================  =====  =====  ==============  ===========  ===========  =======  ======
+1.1    tile-20-release                             0.284  0.302  +0.015/+0.001   75.7         12.0/7.4     1,476    16.99
+b1     folded RTL, Release 1.1 scripts             0.343  0.297  +0.061/+0.022   65.3 flow    6.7 flow     1,459    16.68
+b6     strap pairs, plain cuts, clock cells over   0.169  0.184  +0.002/+0.015   59.6 flow    9.9 flow     1,419    16.80
+       the pairs
+b8     b6, repair keeps 55 and 75 ps of setup      0.169  0.184  +0.002/+0.015   85.4         24.3/8.1     1,441    16.83
+b9     b8, the tree's sink clusters of 12          0.165  0.149  +0.012/0.000    90.9 flow    7.5 flow     1,405    17.19
+b10    b8 with pairs of 0.120 um straps            -      -      -               64.2 flow    10.1 flow    1,512    -
+=====  ==========================================  =====  =====  ==============  ===========  ===========  =======  ======
+
+The pairs and the moves cleared the tile's drop from 0.30% to 0.18% (b6).
+A clock cell centred on a pair stands 0.144 um from each rail's stack, and
+0.072 um between the straps is M5's least spacing for wide wires, so the
+VSS gap of 0.015 pp could not be closed this way. The sink clusters of 12
+(b9) closed it but added 0.4 mW, and were not kept. The repair bounds of
+b8 met every timing figure in the tile but broke the top (run t1 below) and
+were withdrawn, so the release's tile is b6's flow, rebuilt by ``make
+signoff``. The outline and pins of b1, b4 to b6 and b10 were compared with
+the Release 1.1 DEF and found equal; b2 and b3 moved the VDD pins on M6 and
+were dropped.
 
 The top was then run on the Release 1.2 tile, whose views changed the
 tile pins' timing, on 14 threads. Run t1 is the tile with 55 ps of setup

@@ -26,15 +26,16 @@ define_pdn_grid -name core -voltage_domains CORE
 # stage's clock leaves stand in one column 3.5 um from the nearest VSS
 # strap, and the rail from them to its stack held 2.8 mV of the 7.3 mV.
 #
-# M8 and M9 carry the bumps' current across the die. Each tile's current
-# comes in on the M7 pair at its centre and goes up to the nearest M8 strap
-# of its rail. M8 straps of 0.96 um with the 0.52 um that the kit's rule
-# asks beside them bring one of each rail within 1.5 um of every point of
-# that pair, where 1.6 um straps on a 5.2 um pitch left up to 2.6 um of
-# M7, and still give each rail 32% of the layer. M9 keeps 1.6 um straps,
-# which need 1.0 um to their neighbours, on a 5.2 um pitch (31% a rail),
-# under the bumps. Each layer keeps the share of at least 30% that the
-# worst bump alignment calls for.
+# M8 and M9 carry the bumps' current across the die. Sign-off's drop model
+# takes each tile's current in at its centre, where it goes up the M7 pair
+# astride the centre to the nearest M8 strap of its rail; in the layout
+# every M7 pair over a tile shares it. M8 straps of 0.96 um, 0.52 um apart
+# (the kit asks 0.50 um beside straps this wide), bring one of each rail
+# within 1.5 um of every point of an M7 strap, where 1.6 um straps on a
+# 5.2 um pitch left up to 2.6 um, and still give each rail 32% of the
+# layer. M9 keeps 1.6 um straps, which need 1.0 um to their neighbours, on
+# a 5.2 um pitch (31% a rail), under the bumps. Each layer keeps the share
+# of at least 30% that the worst bump alignment calls for.
 
 set strip_middle [expr {$strip_y + $strip_rows * $row_height / 2}]
 set m6_pair      [expr {0.288 + 1.512 + 0.288}]

@@ -5,13 +5,50 @@ sparse inference accelerator, in ASAP7 at 1.067 GHz. It takes 16 compressed
 nonzeros per cycle from the stream buffer, multicasts each to at most one PE in
 each of eight PE groups, and merges the results of the 128 PEs into one sorted
 stream of two results per cycle. The tile `sgx_tile` (30,752 cells synthesized,
-36,712 placed after the ECO of Release 1.1) is placed eight times under the top `sgx_top`, whose spine
+36,497 placed in Release 1.2) is placed eight times under the top `sgx_top`, whose spine
 carries the broadcast, the merge tree, the register port and two stages of the
 256-bit activation bus.
 
 ![Tile layout](runs/img/sgx_tile.png)
 
 ![Top layout](runs/img/sgx_top.png)
+
+## Release 1.2
+
+Release 1.2 clears the drop hot spots that stood on the clock trees of both
+levels. The counter clear of Release 1.1 is folded into `rtl/` and `tb/`,
+and both levels are built from it by the ordinary flow. The fixes are
+denser and paired M5 straps with via arrays in the tile and its clock cells
+placed across the strap pairs, M5 straps every 2.7 um in the top's spine and
+strip, finer M8 straps, the top's clock gates placed at their registers, and
+the top's hold repair timed on the open extractor's parasitics (record IR 01,
+drop maps `runs/img/drop-1.1-*` and `drop-1.2-*`).
+
+From a clean clone at 2ba2d28, `make signoff THREADS=14` gave SIGNOFF PASS
+for the tile (run tile-21-signoff) and the top (run top-13-signoff), and
+every project check passed except flat timing, which reads hold -1.51 ps at
+FF across both levels. `make release` and `make handoff` were not run for
+Release 1.2, and `signoff/pending` lists what stays open. Release 1.1 stays
+buildable from 0561862 and Release 1.0 from 2ea11fa, each with `make
+signoff` and then `make release` at its own commit.
+
+The figures of Release 1.1 (runs tile-20-release and top-12-release) and of
+Release 1.2 (runs tile-21-signoff and top-13-signoff, the IR alignment and
+`make census` of the same `make signoff`) are given in the following table.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Tile drop VDD, VSS | 0.284%, 0.302% (clock buffers) | 0.169%, 0.184% (clock buffers, 0.002 and 0.015 pp above other cells) |
+| Top drop, worst of five maps, VDD, VSS | 0.925%, 1.100% (clock buffers) | 0.842%, 0.822% (tile feed points) |
+| Sum at 1.25 times the virus, VDD, VSS | 1.51%, 1.75% | 1.26%, 1.26% |
+| Tile setup SS, hold SS, hold FF | +75.7, +12.0, +7.4 ps | +68.3, +26.0, +8.0 ps |
+| Top setup SS, hold SS, hold FF | +25.3, +27.9, +2.7 ps | +28.2, +15.6, +3.2 ps |
+| Flat timing setup, hold FF | +26.68, +10.05 ps | pass at SS, hold -1.51 ps at FF |
+| Mean clock latency at SS, tile, top | 156.5, 358.4 ps | 153.3, 396.1 ps |
+| Skew at SS, tile, top | 22.6, 38.4 ps | 22.3, 42.0 ps |
+| Hold delay cells in all | 14,701 | 13,447 |
+| Power at the virus, tile, top | 16.99, 150.86 mW | 16.80, 149.56 mW |
+| Tile clock power | 5.31 mW | 5.06 mW |
 
 ## Release 1.1
 
@@ -172,8 +209,7 @@ cache folder before the first run; it is not tracked.
 
 Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 `doc/signoff_scripts.rst`, `doc/model_checking.rst`, `doc/integration.rst`,
-`doc/handoff.rst`. Open items would stand in `signoff/pending`, which is
-empty.
+`doc/handoff.rst`. Open items stand in `signoff/pending`.
 
 ## Known limits
 
