@@ -619,7 +619,10 @@ model-fault: FORCE
 FAULT_DIR := $(BUILD)/scripts-fault
 final_def  = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/route.def)
 
-# The top with its eight tiles, in both modes at both corners
+# The top with its eight tiles, in both modes at both corners, on the flow's
+# parasitics; make signoff gives it those of the sign-off runs.
+FLAT_PARASITICS ?= flow
+flat-timing: export FLAT_PARASITICS := $(FLAT_PARASITICS)
 flat-timing:
 	@$(call flat_timing,$(BUILD)/flat_timing,constraints,func shift,ss ff)
 
@@ -632,8 +635,8 @@ signoff-scripts: flat-timing level-figures
 
 # Copies of the inputs with one fault each, which each script must find: the
 # core clock tightened to 600 ps, the tile's parasitics without the first
-# net, the tile's buffers and inverters swapped to SLVT, and the last tile
-# moved 3 um east.
+# net, the sign-off's parasitics asked of a build without them, the tile's
+# buffers and inverters swapped to SLVT, and the last tile moved 3 um east.
 signoff-scripts-fault: FORCE
 	@rm -rf $(FAULT_DIR); mkdir -p $(FAULT_DIR)/constraints; \
 	sed 's/-period 937 /-period 600 /' constraints/$(TOP)_func.sdc > $(FAULT_DIR)/constraints/$(TOP)_func.sdc; \
@@ -653,6 +656,11 @@ signoff-scripts-fault: FORCE
 	grep '^FLAT TIMING FAIL' $(FAULT_DIR)/flat_timing_spef.log; \
 	grep -q '^FLAT TIMING FAIL func ss: [1-9][0-9]* loaded drivers without parasitics' \
 	  $(FAULT_DIR)/flat_timing_spef.log || { echo "missing net: failed for another reason"; exit 1; }; \
+	if ( export FLAT_PARASITICS=signoff; $(call flat_timing,$(FAULT_DIR)/flat_timing_signoff,constraints,func,ff,$(FAULT_DIR)/build) ) \
+	  > $(FAULT_DIR)/flat_timing_signoff.log 2>&1; then echo "no sign-off parasitics: not found"; exit 1; fi; \
+	grep '^FLAT TIMING FAIL' $(FAULT_DIR)/flat_timing_signoff.log; \
+	grep -q '^FLAT TIMING FAIL func ff: missing input, no sign-off parasitics' \
+	  $(FAULT_DIR)/flat_timing_signoff.log || { echo "no sign-off parasitics: failed for another reason"; exit 1; }; \
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/ ((BUF|HB|INV)[A-Za-z0-9]*_ASAP7_75t)_L / \1_SL /' \
 	  $(call final_def,$(TILE)) > $(FAULT_DIR)/$(TILE)_slvt.def; \
 	if ( $(call level_figures,$(TILE),ss,$(FAULT_DIR)/figures,$(FAULT_DIR)/$(TILE)_slvt.def) ) \
@@ -771,7 +779,7 @@ signoff:
 	signoff run signoff/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) LEVEL=$(TOP) $$target || { echo "$$target: FAIL"; status=1; }; \
+	  $(MAKE) LEVEL=$(TOP) FLAT_PARASITICS=signoff $$target || { echo "$$target: FAIL"; status=1; }; \
 	done; \
 	echo "make signoff $(SIGNOFF_FLAGS): $$( [ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status

@@ -23,12 +23,34 @@ proc fail {text} {
 # Each level gives the netlist and the extracted parasitics of its last
 # routed stage. Until the top is routed, its placed database stands in with
 # estimated parasitics.
+#
+# Within a full sign-off, FLAT_PARASITICS=signoff takes each level's SPEF
+# from its sign-off run in place of the flow's. The flow's final SPEF comes
+# from the router's own extraction, which reads clock wires faster than
+# sign-off's extractor: at FF the worst hold path into a tile read 3.4 ps
+# better on it than on sign-off's SPEF (Release 1.2 layouts). A routed
+# level whose sign-off SPEF is missing then fails.
+set parasitics [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "flow"}]
+if {$parasitics ni {flow signoff}} {
+  fail "FLAT_PARASITICS is $parasitics, not flow or signoff"
+}
+
 proc routed_level {level} {
-  global build_dir
+  global build_dir parasitics corner
   foreach stage {final route} {
     set netlist $build_dir/$level/$stage.v
     set spef    $build_dir/$level/$stage.spef
     if {[file exists $netlist] && [file exists $spef]} {
+      if {$parasitics eq "signoff"} {
+        if {$stage ne "final"} {
+          fail "missing input, $level has no final stage for sign-off parasitics"
+        }
+        set spef $build_dir/signoff/$level/parasitics/[string toupper $corner].spef
+        if {![file exists $spef]} {
+          fail "missing input, no sign-off parasitics $spef"
+        }
+        set stage "final, sign-off parasitics"
+      }
       return [list $netlist $spef $stage]
     }
   }
@@ -45,6 +67,8 @@ set top [routed_level sgx_top]
 set top_routed [expr {$top ne ""}]
 if {$top_routed} {
   lassign $top top_netlist top_spef top_stage
+} elseif {$parasitics eq "signoff"} {
+  fail "missing input, the top is not routed"
 } else {
   set top_netlist $out_dir/sgx_top_estimated.v
   set top_spef    $out_dir/sgx_top_estimated.spef
