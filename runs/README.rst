@@ -68,6 +68,10 @@ tile-19-eco             2026-12-23  5945c49      tile    sign-off     +75.7   0 
 top-11-eco              2026-12-23  5945c49      top     sign-off     +25.3   0       +2.7   -            0     4,660   36,080
 tile-20-release         2026-12-23  0561862      tile    release      +75.7   0       +7.4   -            0     5,853   35,488
 top-12-release          2026-12-23  0561862      top     release      +25.3   0       +2.7   -            0     4,660   36,080
+tile-21-signoff         2026-12-23  2ba2d28      tile    sign-off     +68.3   0       +8.0   -            0     5,819   35,273
+top-13-signoff          2026-12-23  2ba2d28      top     sign-off     +28.2   0       +3.2   -            0     4,610   37,066
+tile-22-signoff         2026-12-23  fab2ed0      tile    sign-off     +68.3   0       +8.0   -            0     5,819   35,273
+top-14-signoff          2026-12-23  fab2ed0      top     sign-off     +28.2   0       +3.2   -            0     4,610   37,066
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -75,6 +79,8 @@ day, which held the flow scripts named in each record, and ``b460cf2 + t``
 and ``5bf3c4a + t`` are those commits with the working tree. In
 ``6974e84 + t`` the working tree held the bench's order run half written, and
 in ``1547a02 + t`` the grid and hold repair changes of the top-03 record,
-which were built in a side folder. The tile's
+which were built in a side folder. The trial
+runs of record IR 01 (e0 to e5, b1 to b10 and t1 to t4) stand in that
+record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought
 to 0 on every layer.

@@ -224,6 +224,59 @@ gates to ICGx8DC in SLVT and SS hold to +25.3 ps, but the tree came out
 different and FF hold fell to +1.8 ps on ``pe_dst_value[194]``. Neither was
 kept, and t2 went to sign-off.
 
+Flat timing at FF
+-----------------
+
+The ``make signoff`` at 2ba2d28 read flat hold at FF of -1.51 ps in both
+modes, on ``pe_ret_valid[4]`` into the write pointer of merge node 10 in
+tile 0, with four more PE return inputs into tiles 0 and 4 below zero, while
+the tile alone read +8.0 ps and the top with the tile's views +3.2 ps on the
+same input. The gap was taken apart on those layouts with the router's timer
+at FF, one session a question:
+
+- Parasitics. Flat timing read each level's SPEF from the flow's final
+  stage, which the router's own extraction writes. On the two sign-off runs'
+  SPEF files the same path read -4.94 ps, so the flow's SPEF had hidden
+  3.4 ps. Flat timing in ``make signoff`` now reads the sign-off runs'
+  SPEF files (fab2ed0), and its fault run shows it failing where they are
+  missing.
+- The tile's timing view. It is written from the flow's SPEF too. Written
+  again from the sign-off run's SPEF, its hold at ``pe_ret_valid[4]`` (the
+  table's first entry) rose from 48.76 to 50.44 ps, and by 1.2 ps on the
+  mean over the 977 input pins (-3.3 to +3.9 ps). The top's hold repair and
+  its sign-off read the view, and so see this path about 1.7 ps better than
+  flat timing does. The views were not changed in this release.
+- The budgets' reference. The top's port budgets count from the register
+  nearest the mean clock arrival of the top's own registers, since the
+  tiles are blocks there: at FF a broadcast register of the spine, whose
+  early arrival is 259.5 ps. Flat timing counts from the mean over every
+  register, the tiles' included, and takes a register in tile 5 at
+  253.0 ps, so a port's data leave 6.5 ps earlier there.
+
+The three add up: +3.2 - 1.7 - 6.5 = -5.0 ps against -4.94 read. The top's
+hold repair could not take the path further, since it keeps 30 ps of setup,
+and the PE return inputs of the end tiles have little of either. Tile 0, at
+the west end, gets its clock pin last: the late arrival at FF is 201.9 ps
+against 175.2 ps at tile 3 and 189.9 to 197.4 ps at the others (SS: 265.5
+against 240.7 to 266.3 ps). Its view asks some 60 ps of hold at FF and
+155 ps of setup at SS at those pins, and the top's worst setup at SS
+(+28.2 to +31.0 ps) and worst hold at FF (+3.2 ps) are both PE return
+inputs. Each picosecond of delay that the top adds on such an input costs
+more setup at SS than it gives hold at FF: run t3 bought 1.8 ps of FF hold
+with 7.3 ps of setup. Flat timing at +5 ps would ask some 10 ps more at FF
+of these inputs and take the top's setup well below Release 1.1's +25.3 ps,
+so no such padding was made.
+
+The window could be widened inside the tile, by hold delay on the short
+paths from the PE return pins alone, where the long paths keep their setup.
+With the tile's own hold budget at those pins lowered by 10 ps, its repair
+would have to pad about 1,000 endpoints a tile (the inputs' endpoints whose
+hold slack lies within 20 ps), some 8,000 cells in all against 1,254 left
+under the Release 1.1 count. That was not tried. Nor were the tile's views
+written from the open extractor's SPEF, nor tile 0's branch of the top's
+tree balanced against the others, which would move the window rather than
+widen it.
+
 4 Not Checked
 =============
 
