@@ -106,23 +106,23 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of runs tile-19-eco and top-11-eco, and of the bump
-alignment runs of the same ``make signoff``, are given in the following
-table. The sum was computed from these reports, not read from the
-``IR_SUMMARY.txt`` of a hand-off. The alignment runs' summary gives only the worse rail of each map, so the sum
-adds the worse rail of each level, which bounds the sum of either rail.
+The figures of runs tile-23-release and top-15-release, and of the bump
+alignment runs of the same ``make release``, are given in the following
+table. The sums are those of the top's ``IR_SUMMARY.txt`` in the hand-off
+that ``make handoff`` built from the release, rail by rail.
 
 =====================================  =================================
 Figure                                 Drop
 =====================================  =================================
-Tile, worst drop at the virus power    0.284% (VDD), 0.302% (VSS)
-Top, nominal bump map                  0.878% (VDD), 1.047% (VSS)
-Top, worst of five bump maps           1.100%, map moved 12.5 um in y
-Sum at 1.25 times the virus power      1.752%
+Tile, worst drop at the virus power    0.169% (VDD), 0.184% (VSS)
+Top, nominal bump map                  0.741% (VDD), 0.803% (VSS)
+Top, worst of five bump maps           0.842% (VDD, map moved 25 um in y),
+                                       0.822% (VSS, map moved 12.5 um in x)
+Sum at 1.25 times the virus power      1.264% (VDD), 1.257% (VSS)
 =====================================  =================================
 
-The power at the virus was 16.99 mW for the tile and 150.86 mW for the top
-with its eight tiles, of which 14.96 mW is the top's own.
+The power at the virus was 16.80 mW for the tile and 149.56 mW for the top
+with its eight tiles, of which 15.18 mW is the top's own.
 
 4 Read-back
 ===========

@@ -24,8 +24,8 @@ Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-19-eco and
-top-11-eco (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-23-release and
+top-15-release (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -80,7 +80,8 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-11-eco.
+as placed in the final layout of run top-15-release, equal to those of
+Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-19-eco.
+from the abstract of run tile-23-release, equal to that of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -290,47 +291,49 @@ following table.
      - Limit
      - Run
    * - Tile power at the virus
-     - 16.99 mW
+     - 16.80 mW
      - none
-     - tile-19-eco
+     - tile-23-release
    * - Top power at the virus, tiles included
-     - 150.86 mW
+     - 149.56 mW
      - none
-     - top-11-eco
+     - top-15-release
    * - Tile drop, VDD and VSS
-     - 0.284%, 0.302%
+     - 0.169%, 0.184%
      - 0.8%
-     - tile-19-eco
+     - tile-23-release
    * - Top drop at the nominal map, VDD and VSS
-     - 0.878%, 1.047%
+     - 0.741%, 0.803%
      - 1.6%
-     - top-11-eco
+     - top-15-release
    * - Top drop, map moved 12.5 um in y, worse rail
-     - 1.100%
+     - 0.819%
      - 1.6%
-     - IR alignment of top-11-eco
+     - IR alignment of top-15-release
    * - Top drop, map moved 25 um in y, worse rail
-     - 1.029%
+     - 0.842%
      - 1.6%
-     - IR alignment of top-11-eco
+     - IR alignment of top-15-release
    * - Top drop, map moved 37.5 um in y, worse rail
-     - 1.008%
+     - 0.798%
      - 1.6%
-     - IR alignment of top-11-eco
+     - IR alignment of top-15-release
    * - Top drop, map moved 12.5 um in x, worse rail
-     - 0.994%
+     - 0.822%
      - 1.6%
-     - IR alignment of top-11-eco
-   * - Worst sum at 1.25 times the virus power
-     - (0.302% + 1.100%) x 1.25 = 1.75%
+     - IR alignment of top-15-release
+   * - Sum at 1.25 times the virus power, VDD and VSS
+     - (0.169% + 0.842%) x 1.25 = 1.26%, (0.184% + 0.822%) x 1.25 = 1.26%
      - 3%
      - both levels
 
-The top's power counts each tile at the 16.99 mW of the tile's own run. The
-IR alignment runs belong to the same ``make signoff`` as the two runs, and
-their summary gives the worse rail of each map only. The worst sum therefore
-adds the worse rail of each level, which bounds the sum of either rail. At
-0.7 V the virus power draws about 215 mA through each rail of the block.
+The top's power counts each tile at the 16.80 mW of the tile's own run. The
+IR alignment runs belong to the same ``make release`` as the two runs. Their
+summary gives the worse rail of each map only, and the rows above give the
+worse rail; the sums, rail by rail, add the worst of each rail over the five
+maps from the drop maps of the same run, as the hand-off's drop summary does
+(Salvia-SGX Hand-off, Section 3). At
+0.7 V the virus power draws about 214 mA through each rail of the block.
 
 3 Clocks
 ========
@@ -366,7 +369,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with
 derates of 0.95 (early) and 1.05 (late). Inside the top, the tree of ``clk``
 drives the clock pin of each tile, and each tile's own tree continues from
 it. The trees of both levels are built of SLVT clock buffers alone. The
-top's own registers receive ``clk`` 358.4 ps after the clock pin on average
+top's own registers receive ``clk`` 396.1 ps after the clock pin on average
 at SS (Section 3.2). The input and output delays of the block are measured
 with ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output.
 
@@ -391,44 +394,44 @@ the block's clock pin.
      - Run
    * - tile ``clk``
      - Mean arrival at the registers
-     - 148.7
-     - 115.1
-     - 97.8
-     - tile-19-eco
+     - 145.8
+     - 112.7
+     - 95.5
+     - tile-23-release
    * - tile ``clk``
      - Largest offset of the 3,752 port registers
-     - 9.9
-     - 7.8
-     - 6.5
-     - tile-19-eco
+     - 9.5
+     - 8.3
+     - 8.0
+     - tile-23-release
    * - top ``clk``
      - Mean arrival at the top's registers
-     - 360.3
-     - 286.2
-     - 247.5
-     - top-11-eco
+     - 392.4
+     - 317.1
+     - 278.4
+     - top-15-release
    * - top ``clk``
      - Largest offset of the 1,397 port registers
-     - 17.1
-     - 10.9
-     - 7.7
-     - top-11-eco
+     - 16.0
+     - 10.0
+     - 7.0
+     - top-15-release
    * - top ``reg_clk``
      - Mean arrival at the registers
-     - 79.6
-     - 60.9
-     - 50.9
-     - top-11-eco
+     - 76.3
+     - 58.4
+     - 48.9
+     - top-15-release
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
-     - 4.4
-     - 2.4
-     - 1.1
-     - top-11-eco
+     - 4.0
+     - 2.0
+     - 0.9
+     - top-15-release
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make signoff`` of runs tile-19-eco and top-11-eco (Salvia-SGX
+``make release`` of runs tile-23-release and top-15-release (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -442,28 +445,30 @@ Sign-off Scripts, Section 4).
      - Mean at FF
      - Skew at FF
    * - tile ``clk``
-     - 156.5
-     - 167.1
-     - 22.6
-     - 102.0
-     - 16.7
+     - 153.3
+     - 163.7
+     - 22.3
+     - 99.7
+     - 19.2
    * - top ``clk``
-     - 358.4
-     - 378.2
-     - 38.4
-     - 242.6
-     - 24.1
+     - 396.1
+     - 413.1
+     - 42.0
+     - 278.3
+     - 25.2
    * - top ``reg_clk``
-     - 82.6
-     - 84.3
-     - 7.5
-     - 52.4
-     - 2.7
+     - 79.2
+     - 80.9
+     - 6.9
+     - 50.3
+     - 2.1
 
 The sign-off of the top counts the mean arrival over the top's own registers
 only. The flat timing of both levels counts it over all registers of the
 flat design, tile registers included, so the two can differ by the
-difference of these means.
+difference of these means. At FF in Release 1.2 the register that flat
+timing takes as its reference arrives 6.5 ps (early arrival) before the
+top's, so a port's hold reads that much worse there.
 
 3.3 Clocking of the registers outside
 -------------------------------------
@@ -772,8 +777,8 @@ placement. The scan flop (``SDFHx1_ASAP7_75t_L``) has only an inverted
 output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
-the final netlists in the scan shift check of the ``make signoff`` of runs
-tile-19-eco and top-11-eco, which shifted every chain clean.
+the final netlists in the scan shift check of the ``make release`` of runs
+tile-23-release and top-15-release, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -886,8 +891,15 @@ the items given in the following table.
 --------------------------------------
 
 The timing of the layouts is given in the following table in ps. The flat
-figures come from timing both levels' netlists and parasitics together in
-the same ``make signoff``.
+figures come from timing both levels' netlists and the sign-off runs'
+parasitics together in the same ``make release``. The flat hold at FF
+misses by 4.94 ps, on a PE return input into tile 0 (``pe_ret_valid[4]``),
+while each level alone meets hold. Of the gap to the top's +3.2 ps, about
+6.5 ps come from the mean arrival that the budgets count from (Section 3.2)
+and about 1.7 ps from the tile's timing view (Section 9). At these inputs
+of the end tiles the top's setup at SS keeps about 28 to 31 ps, and each
+picosecond of delay added at the top costs more setup at SS than it gives
+hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -899,20 +911,20 @@ the same ``make signoff``.
      - Hold at FF
      - Run
    * - Tile
-     - +75.7
-     - +12.0
-     - +7.4
-     - tile-19-eco
+     - +68.3
+     - +26.0
+     - +8.0
+     - tile-23-release
    * - Top
-     - +25.3
-     - +27.9
-     - +2.7
-     - top-11-eco
+     - +28.2
+     - +15.6
+     - +3.2
+     - top-15-release
    * - Flat, both levels
-     - +26.68
-     - +25.77
-     - +10.05
-     - flat timing of tile-19-eco and top-11-eco
+     - +46.13
+     - +13.38
+     - -4.94
+     - flat timing of tile-23-release and top-15-release
 
 The cell counts are given in the following table.
 
@@ -927,19 +939,19 @@ The cell counts are given in the following table.
    * - Cells after synthesis
      - 30,730
      - 14,897
-     - tile-19-eco, top-11-eco
+     - tile-23-release, top-15-release
    * - Placed cells
-     - 35,488
-     - 36,080
-     - tile-19-eco, top-11-eco
+     - 35,273
+     - 37,066
+     - tile-23-release, top-15-release
    * - Hold delay cells
-     - 1,476
-     - 2,893
-     - tile-19-eco, top-11-eco
+     - 1,419
+     - 2,095
+     - tile-23-release, top-15-release
    * - SLVT share
-     - 1.74%
-     - 3.45%
-     - level figures of tile-19-eco and top-11-eco
+     - 1.52%
+     - 4.39%
+     - level figures of tile-23-release and top-15-release
 
 Placed cells leave out taps, fill and decap, and at the top the tile
 instances. The hold delay cells are those that the hold repair added. The
@@ -969,6 +981,10 @@ The following were not checked, or were checked only in part:
 * Hold at the top is timed on the tile's Liberty model, and inside the tiles
   only by the flat timing. The flat timing reads the tile's netlist and
   parasitics and does not compare them with the tile's timing models.
+* The tile's timing models are written from the router's own extraction,
+  not from sign-off's extractor. Written from sign-off's SPEF, the FF model
+  asks 1.2 ps more hold at the inputs on the mean (-3.3 to +3.9 ps), and
+  1.7 ps more at ``pe_ret_valid[4]``.
 * The clocking of the registers outside the block within the window of
   Section 3.3 is the chip's to check. The block's sign-off checks only its
   own registers.

@@ -33,7 +33,8 @@ and the floorplan check of the top. The tile's floorplan check also runs in
 continuous integration. ``make signoff-scripts-fault`` runs each script on a
 faulty copy of its input and passes only when each script fails for that
 fault: the core clock tightened to 600 ps, the tile's SPEF without its first
-net, the tile's buffers swapped to SLVT and the last tile moved 3 um east.
+net, the sign-off runs' SPEF asked of a build without them, the tile's
+buffers swapped to SLVT and the last tile moved 3 um east.
 
 2 Targets
 =========
@@ -143,8 +144,13 @@ the top. The top's own chains 64 to 71 must hold every scan flop of the top.
 6 Limits
 ========
 
-The flat timing reads the tile's final netlist and SPEF as they are. It
-does not compare them with the tile's timing views, which the top's own
+The flat timing reads each level's final netlist as it is. Run alone, it
+reads the SPEF that the flow's final stage wrote with the router's own
+extraction; within ``make signoff`` and ``make release`` it reads the SPEF
+of each level's sign-off run (``FLAT_PARASITICS=signoff``), and fails where
+that is missing. On the Release 1.2 layouts the flow's SPEF read the worst
+FF hold 3.4 ps better than sign-off's did. It does not compare the netlists
+and parasitics with the tile's timing views, which the top's own
 sign-off uses. The mean clock arrival that the port budgets count from is
 that of all registers in the flat design, where the top's own sign-off
 counts the top's registers only, so port paths can differ between the two

@@ -72,6 +72,8 @@ tile-21-signoff         2026-12-23  2ba2d28      tile    sign-off     +68.3   0 
 top-13-signoff          2026-12-23  2ba2d28      top     sign-off     +28.2   0       +3.2   -            0     4,610   37,066
 tile-22-signoff         2026-12-23  fab2ed0      tile    sign-off     +68.3   0       +8.0   -            0     5,819   35,273
 top-14-signoff          2026-12-23  fab2ed0      top     sign-off     +28.2   0       +3.2   -            0     4,610   37,066
+tile-23-release         2026-12-23  d21358e      tile    release      +68.3   0       +8.0   -            0     5,819   35,273
+top-15-release          2026-12-23  d21358e      top     release      +28.2   0       +3.2   -            0     4,610   37,066
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the

@@ -4,8 +4,8 @@ Salvia-SGX is the scatter-gather multicast crossbar of one compute cluster of a
 sparse inference accelerator, in ASAP7 at 1.067 GHz. It takes 16 compressed
 nonzeros per cycle from the stream buffer, multicasts each to at most one PE in
 each of eight PE groups, and merges the results of the 128 PEs into one sorted
-stream of two results per cycle. The tile `sgx_tile` (30,752 cells synthesized,
-36,497 placed in Release 1.2) is placed eight times under the top `sgx_top`, whose spine
+stream of two results per cycle. The tile `sgx_tile` (30,730 cells synthesized,
+36,497 placed with taps in run tile-23-release) is placed eight times under the top `sgx_top`, whose spine
 carries the broadcast, the merge tree, the register port and two stages of the
 256-bit activation bus.
 
@@ -24,31 +24,54 @@ strip, finer M8 straps, the top's clock gates placed at their registers, and
 the top's hold repair timed on the open extractor's parasitics (record IR 01,
 drop maps `runs/img/drop-1.1-*` and `drop-1.2-*`).
 
-From a clean clone at 2ba2d28, `make signoff THREADS=14` gave SIGNOFF PASS
-for the tile (run tile-21-signoff) and the top (run top-13-signoff), and
-every project check passed except flat timing, which reads hold -1.51 ps at
-FF across both levels. `make release` and `make handoff` were not run for
-Release 1.2, and `signoff/pending` lists what stays open. Release 1.1 stays
-buildable from 0561862 and Release 1.0 from 2ea11fa, each with `make
-signoff` and then `make release` at its own commit.
+From a clean clone at fab2ed0, `make signoff THREADS=14` gave SIGNOFF PASS
+for the tile (run tile-22-signoff) and the top (run top-14-signoff), and
+every project check passed except flat timing. `make release THREADS=14` at
+d21358e then gave SIGNOFF PASS for both under the release bars (runs
+tile-23-release and top-15-release) with the same figures, and found the
+final DEF files equal to the hashes in `eco/start.sha256`; it ends in FAIL,
+since flat timing fails. `make handoff` built and read back the hand-off
+(record Release 03). Flat timing reads hold -4.94 ps at FF across both
+levels on the sign-off runs' parasitics, on a PE return input into tile 0,
+while each level alone passes; record IR 01 takes it apart. That and five
+figures of the release's goals stay open in `signoff/pending`.
+
+The layouts equal those of the first `make signoff` of Release 1.2 at
+2ba2d28 (runs tile-21-signoff and top-13-signoff), whose DEF hashes are the
+same. Release 1.1 stays buildable from 0561862 and Release 1.0 from
+2ea11fa, each with `make signoff` and then `make release` at its own
+commit. To rebuild Release 1.2: make `build/` a link to an empty cache
+folder, run `make signoff THREADS=14`, commit `runs/signoff.csv` if it
+changed, then `make release THREADS=14` and `make handoff THREADS=4`.
+
+The placed total is 8 x 36,497 + 41,585 = 333,561 cells with taps, or
+319,242 without (Release 1.1: 334,303 and 319,984).
 
 The figures of Release 1.1 (runs tile-20-release and top-12-release) and of
-Release 1.2 (runs tile-21-signoff and top-13-signoff, the IR alignment and
-`make census` of the same `make signoff`) are given in the following table.
+Release 1.2 (runs tile-23-release and top-15-release, and the flat timing,
+IR alignment and level figures of the same `make release`) are given in the
+following table.
 
-| Figure | Release 1.1 | Release 1.2 |
-|---|---|---|
-| Tile drop VDD, VSS | 0.284%, 0.302% (clock buffers) | 0.169%, 0.184% (clock buffers, 0.002 and 0.015 pp above other cells) |
-| Top drop, worst of five maps, VDD, VSS | 0.925%, 1.100% (clock buffers) | 0.842%, 0.822% (tile feed points) |
-| Sum at 1.25 times the virus, VDD, VSS | 1.51%, 1.75% | 1.26%, 1.26% |
-| Tile setup SS, hold SS, hold FF | +75.7, +12.0, +7.4 ps | +68.3, +26.0, +8.0 ps |
-| Top setup SS, hold SS, hold FF | +25.3, +27.9, +2.7 ps | +28.2, +15.6, +3.2 ps |
-| Flat timing setup, hold FF | +26.68, +10.05 ps | pass at SS, hold -1.51 ps at FF |
-| Mean clock latency at SS, tile, top | 156.5, 358.4 ps | 153.3, 396.1 ps |
-| Skew at SS, tile, top | 22.6, 38.4 ps | 22.3, 42.0 ps |
-| Hold delay cells in all | 14,701 | 13,447 |
-| Power at the virus, tile, top | 16.99, 150.86 mW | 16.80, 149.56 mW |
-| Tile clock power | 5.31 mW | 5.06 mW |
+| Figure | Release 1.1 | Release 1.2 | Goal met |
+|---|---|---|---|
+| Clock cell as a rail's worst point | every level and map | tile both rails (0.002 and 0.015 pp above other cells); top none | top yes; tile VDD yes, VSS no (0.01 pp) |
+| Tile drop VDD, VSS | 0.284%, 0.302% | 0.169%, 0.184% | yes (0.30%) |
+| Top drop, worst of five maps, VDD, VSS | 0.925%, 1.100% | 0.842%, 0.822% | yes (0.87%) |
+| Sum at 1.25 times the virus, VDD, VSS | 1.51%, 1.75% | 1.26%, 1.26% | yes (3%) |
+| Tile setup SS, hold SS, hold FF | +75.7, +12.0, +7.4 ps | +68.3, +26.0, +8.0 ps | setup no |
+| Top setup SS, hold SS, hold FF | +25.3, +27.9, +2.7 ps | +28.2, +15.6, +3.2 ps | hold SS no |
+| Top hold FF, asked +5 ps | +2.7 ps | +3.2 ps | no |
+| Flat timing setup at SS, hold at FF | +26.68, +10.05 ps | +46.13, -4.94 ps (sign-off parasitics; -1.51 on the flow's) | hold no |
+| Mean clock latency at SS, tile, top | 156.5, 358.4 ps | 153.3, 396.1 ps | top no |
+| Skew at SS, tile, top | 22.6, 38.4 ps | 22.3, 42.0 ps | top no |
+| Hold delay cells in all | 14,701 | 13,447 | yes |
+| SLVT share, tile, top | 1.74%, 3.45% | 1.52%, 4.39% | yes (25%) |
+| Power at the virus, tile, top | 16.99, 150.86 mW | 16.80, 149.56 mW | yes |
+| Tile clock power | 5.31 mW | 5.06 mW | - |
+
+Release 1.1's flat timing read the flow's own parasitics; on those, Release
+1.2 reads setup +42.17 ps and hold -1.51 ps. The misses and the attempts
+made at each are given in record IR 01 and in `signoff/pending`.
 
 ## Release 1.1
 
@@ -79,9 +102,10 @@ the top with it (runs tile-19-eco and top-11-eco), and every project check
 passed. `make release THREADS=14` at 0561862 then gave SIGNOFF PASS for
 both under the release bars (runs tile-20-release and top-12-release), and
 `make handoff` built the hand-off from the ECO'd databases. The figures in
-this README come from those runs. Nothing stands open in `signoff/pending`.
+the Release 1.1 columns of this README come from those runs, at which nothing
+stood open.
 
-To rebuild Release 1.1: make `build/` a link to a cache folder, run `make
+To rebuild Release 1.1: check out 0561862, make `build/` a link to a cache folder, run `make
 signoff THREADS=14`, commit `runs/signoff.csv`, then `make release
 THREADS=14` and `make handoff THREADS=4`. Release 1.0 stays buildable from
 its own commit: check out 2ea11fa and run `make release THREADS=14`, which
@@ -94,34 +118,37 @@ clear of Release 1.1 is the one late change since, made as a patch.
 ## Targets and measured results
 
 Each figure names the run that made it (records in `runs/`). The release
-runs tile-20-release and top-12-release gave the same figures as runs
-tile-19-eco and top-11-eco of the `make signoff` before them, with the same
-layouts; the top's own layout is that of Release 1.0.
+runs tile-23-release and top-15-release gave the same figures as runs
+tile-22-signoff and top-14-signoff of the `make signoff` before them, with
+the same layouts. The project's checks name the `make release` at
+d21358e that ran them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, both modes | >= 0 | +75.7 ps | tile-20-release |
-| Tile hold at SS and FF | >= 0 | +7.4 ps (FF) | tile-20-release |
-| Top setup at SS, both modes | >= 0 | +25.3 ps | top-12-release |
-| Top hold at SS and FF | >= 0 | +2.7 ps (FF) | top-12-release |
-| Flat timing, both levels' netlists, both modes | >= 0 | setup +26.68 ps (func SS), hold +10.05 ps (FF) | make release at 0561862, flat timing |
-| Tile static IR drop at virus power | 0.8% per rail | 0.30% | tile-20-release |
-| Top static IR drop, nominal bump map | 1.6% per rail | 1.05% | top-12-release |
-| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.88% to 0.93%, VSS 0.99% to 1.10% | make release at 0561862, IR alignment |
-| Total, at 1.25 times the virus power | 3% per rail | (0.30% + 1.10%) x 1.25 = 1.75% | both levels |
-| Power at the virus | - | tile 16.99 mW, top 150.86 mW with the tiles | tile-20-release, top-12-release |
-| Clock latency, mean at SS | - | tile 156.5 ps, top 358.4 ps | make release at 0561862, level figures |
-| Clock skew at SS, own registers | - | tile 22.6 ps, top 38.4 ps | level figures |
-| SLVT share | <= 25% | tile 1.74%, top 3.45% | level figures |
-| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.5% routed | tile-20-release |
-| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2), 60.6% of the core covered | top-12-release |
+| Tile setup at SS, both modes | >= 0 | +68.3 ps | tile-23-release |
+| Tile hold at SS and FF | >= 0 | +8.0 ps (FF) | tile-23-release |
+| Top setup at SS, both modes | >= 0 | +28.2 ps | top-15-release |
+| Top hold at SS and FF | >= 0 | +3.2 ps (FF) | top-15-release |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +46.13 ps (func SS), hold -4.94 ps (FF): FAIL | make release at d21358e, flat timing |
+| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-23-release |
+| Top static IR drop, nominal bump map | 1.6% per rail | VDD 0.74%, VSS 0.80% | top-15-release |
+| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.74% to 0.84%, VSS 0.80% to 0.82% | make release at d21358e, IR alignment |
+| Total, at 1.25 times the virus power | 3% per rail | VDD (0.169% + 0.842%) x 1.25 = 1.26%, VSS (0.184% + 0.822%) x 1.25 = 1.26% | both levels |
+| Power at the virus | - | tile 16.80 mW, top 149.56 mW with the tiles | tile-23-release, top-15-release |
+| Clock latency, mean at SS | - | tile 153.3 ps, top 396.1 ps | make release at d21358e, level figures |
+| Clock skew at SS, own registers | - | tile 22.3 ps, top 42.0 ps | level figures |
+| SLVT share | <= 25% | tile 1.52%, top 4.39% | level figures |
+| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.2% routed; outline and pins equal to Release 1.1 | tile-23-release, pin check |
+| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-15-release, pin check |
 | Channels between tiles | <= 10 um | 9.936 um | floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Coverage of lines and branches | >= 90% | 100% and 100% | tile-20-release, top-12-release |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-20-release, top-12-release |
+| Coverage of lines and branches | >= 90% | 100% and 100% | tile-23-release, top-15-release |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 | tile-23-release, top-15-release |
 | Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | scan shift |
+
+### Release 1.0 against 1.1
 
 The ECO moved the tile's figures little, as the following table gives
 against Release 1.0 (runs tile-17-signoff and top-09-signoff) and 1.1
@@ -183,23 +210,29 @@ cache folder before the first run; it is not tracked.
 
 - Test command (CI): `make ci`. It synthesizes and places the tile, checks
   equivalence, the floorplan and early sign-off of both levels, synthesizes
-  the ECO and takes its cones, runs the four-state reset check of the top on
-  the Release 1.1 RTL, and runs the Release 1.1 bench at both levels with
-  coverage and mutants at the top.
-- Full sign-off: `make signoff THREADS=14` builds both Release 1.0 levels to
-  GDS, checks them against the DEF files that Release 1.0 signed off, runs
-  the ECO (`make eco`), runs `signoff run --record` on the ECO'd tile and
-  then on the top with it, and then the project's checks on the released
-  levels (flat timing, level figures, floorplan, scan shift, four-state
-  reset, IR alignment, and the bench with its bound checkers). It took 62
-  minutes on 14 threads at 5945c49, the flow and the ECO under 3 of them.
-- ECO alone: `make eco`; `make eco-bench-fault` and `make
-  eco-start-check-fault` show those checks failing on faulty copies.
+  the top and runs its four-state reset check, and runs the bench at both
+  levels, with coverage and mutants at the top.
+- Full sign-off: `make signoff THREADS=14` builds both levels to GDS from
+  `rtl/`, writes the tile's views, runs `signoff run --record` on the tile
+  and then on the top with it, and then the project's checks on the built
+  levels: flat timing on the sign-off runs' parasitics, level figures,
+  floorplan, scan shift, four-state reset, IR alignment at five bump maps,
+  drop maps, the bench with its bound checkers, and the pin check against
+  Release 1.1. It took 56 minutes on 14 threads at fab2ed0, the flow under
+  4 of them.
 - Release: `make release THREADS=14` is the same run under the release bars,
-  compared with the committed record. `make handoff` builds the hand-off from
-  the final databases and the release's sign-off folders, and reads every
-  view back; `make handoff-fault` shows the read-back failing on a missing
-  view.
+  compared with the committed record, and then checks the final DEF files
+  against `eco/start.sha256`. `make handoff` builds the hand-off from the
+  final databases and the release's sign-off folders, and reads every view
+  back; `make handoff-fault` shows the read-back failing on a missing view.
+- A later change as an ECO: `make eco ECO=NAME` applies the patches in
+  `eco/NAME/` to a copy of the sources and takes the resynthesized cones of
+  the registers named in `eco/NAME/registers.txt` into the released tile;
+  `make eco-start-check` and `make eco-start-check-fault` check the start
+  databases against `eco/start.sha256`, and `make eco-start-hashes` writes it.
+- Faults: `make bench-fault`, `make pin-check-fault`, `make
+  signoff-scripts-fault`, `make scan-sim-fault`, `make xprop-fault` and `make
+  model-fault` show each own check failing on a faulty copy.
 - Cell census: `make census` counts each level's cells by kind, its hold
   delay cells by endpoint class and its clock trees, at SS and FF.
 - Flow alone: `make LEVEL=sgx_tile final views`, then `make LEVEL=sgx_top final`.
@@ -222,16 +255,27 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 - The top's drop analysis takes each tile's current in at the tile's centre
   column. The top's M7 straps are placed for that, and the tile's own drop is
   checked separately over its whole M6 grid.
-- Sign-off extracts the clock trees with their coupling to neighbouring
-  wires, which the flow's extraction lumps to ground, and reads hold up to
-  9 ps worse at FF where two registers' clocks part near the root. The
-  flow's hold margins (10 ps in the tile, 12 ps at the top) cover this, and
-  the flow's own flat timing uses the flow's extraction.
+- The flow's final SPEF of each level comes from the router's own
+  extraction, which reads clock wires faster than sign-off's extractor. The
+  top's hold repair is timed on the open extractor's SPEF instead, and flat
+  timing in `make signoff` reads the sign-off runs' SPEF files (record IR
+  01). The tile's timing views are still written from the router's SPEF:
+  written from sign-off's, they ask 1.2 ps more hold at the tile's inputs on
+  the mean, and 1.7 ps more at the input that limits flat timing.
+- Flat timing counts the port budgets from the mean clock arrival over every
+  register, the tiles' included, and the top's sign-off from the mean over
+  the top's own registers, since the tiles are blocks there. At FF the first
+  is 6.5 ps earlier, so a port's hold reads that much worse in flat timing.
+- The PE return inputs of the end tiles have a narrow window: at SS their
+  setup keeps about 28 to 31 ps, and at FF their hold +3.2 ps at the top,
+  with -4.94 ps in flat timing. Delay added at the top costs more setup at SS
+  than it gives hold at FF (record IR 01).
 - The top's tree is built by the layout tool's clock tree builder, which
   parts the stream input and the west broadcast near the root although both
   sit at the spine's centre. A trunk built by script reached the tile pins
   within 8 ps but no sooner, and the builder did not then balance the spine
-  against it (record Clock 02).
+  against it (record Clock 02). Tile 0, at the west end, gets its clock pin
+  last: 201.9 ps at FF against 175.2 to 197.4 ps at the others.
 - The bench's twelve runs took 39.5 s of simulation in run tile-19-eco,
   against the 40 s that the sign-off asks for, and 41 s in an earlier CI
   check; the figure moves with the machine's load. The minimum
@@ -240,11 +284,9 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   holds twelve runs, and so do not count at a release. The counter and table
   bus checkers that catch a lost beat at the clear or a doubled strobe
   through the register port are bound into the design, which sign-off's
-  bench refuses, so they run in `make eco-bench-checks` only. The tile's
-  mutant draw hits the changed block's increment but neither clear line.
-- The equivalence tool's proof of the ECO'd tile's final netlist against the
-  changed RTL (`make eco-equiv`) ended undecided (exit 2), on the clock gate
+  bench refuses, so they run in `make bench-checks` only.
+- In Release 1.1, the equivalence tool's proof of the ECO'd tile's final
+  netlist against the changed RTL ended undecided (exit 2), on the clock gate
   copies of the tree; sign-off's equiv and rtl checks proved the layout.
-- The top's [frozen] table starts from its Release 1.0 netlist, since
-  sign-off refuses a start DEF equal to the final one, and the top's DEF is
-  held to Release 1.0 by its hash instead (record ECO 01).
+  Release 1.2 builds the tile from the folded RTL by the ordinary flow, and
+  sign-off's equiv and rtl checks prove it.
