@@ -74,6 +74,8 @@ tile-22-signoff         2026-12-23  fab2ed0      tile    sign-off     +68.3   0 
 top-14-signoff          2026-12-23  fab2ed0      top     sign-off     +28.2   0       +3.2   -            0     4,610   37,066
 tile-23-release         2026-12-23  d21358e      tile    release      +68.3   0       +8.0   -            0     5,819   35,273
 top-15-release          2026-12-23  d21358e      top     release      +28.2   0       +3.2   -            0     4,610   37,066
+tile-24-signoff         2026-12-23  bed8522      tile    sign-off     +64.6   0       +9.4   -            0     5,829   35,340
+top-16-signoff          2026-12-23  bed8522      top     sign-off     +32.0   0       +10.1  -            0     4,672   35,989
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -81,8 +83,10 @@ day, which held the flow scripts named in each record, and ``b460cf2 + t``
 and ``5bf3c4a + t`` are those commits with the working tree. In
 ``6974e84 + t`` the working tree held the bench's order run half written, and
 in ``1547a02 + t`` the grid and hold repair changes of the top-03 record,
-which were built in a side folder. The trial
-runs of record IR 01 (e0 to e5, b1 to b10 and t1 to t4) stand in that
+which were built in a side folder. Runs
+tile-24-signoff and top-16-signoff are trial t5 of record IR 01, whose top
+failed the scan checks and was withdrawn. The trial
+runs of record IR 01 (e0 to e5, b1 to b10 and t1 to t5) stand in that
 record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought
 to 0 on every layer.

@@ -269,13 +269,49 @@ so no such padding was made.
 
 The window could be widened inside the tile, by hold delay on the short
 paths from the PE return pins alone, where the long paths keep their setup.
-With the tile's own hold budget at those pins lowered by 10 ps, its repair
-would have to pad about 1,000 endpoints a tile (the inputs' endpoints whose
-hold slack lies within 20 ps), some 8,000 cells in all against 1,254 left
-under the Release 1.1 count. That was not tried. Nor were the tile's views
-written from the open extractor's SPEF, nor tile 0's branch of the top's
-tree balanced against the others, which would move the window rather than
-widen it.
+With the tile's own hold budget at all those pins lowered by 10 ps, its
+repair would have to pad about 1,000 endpoints a tile (the inputs' endpoints
+whose hold slack lies within 20 ps), some 8,000 cells in all against 1,254
+left under the Release 1.1 count. On the sign-off runs' SPEF the worst five
+flat paths at FF all started at a return's valid bit, so run t5 lowered the
+tile's hold budget by 10 ps at the 16 ``pe_ret_valid`` pins alone (commit
+bed8522). Its ``make signoff`` in a clean clone (runs tile-24-signoff and
+top-16-signoff) gave SIGNOFF PASS at both levels and the following figures
+against the release's:
+
+=====================================  ================  ================
+Figure                                 Release 1.2       t5
+=====================================  ================  ================
+Flat hold at FF, setup at SS           -4.94, +46.13 ps  +3.38, +43.46 ps
+Top setup SS, hold SS, hold FF         +28.2, +15.6,     +32.0, +25.5,
+                                       +3.2 ps           +10.1 ps
+Tile setup SS, hold SS, hold FF        +68.3, +26.0,     +64.6, +25.2,
+                                       +8.0 ps           +9.4 ps
+Mean latency at SS, tile, top          153.3, 396.1 ps   154.1, 374.3 ps
+Skew at SS, tile, top                  22.3, 42.0 ps     23.8, 46.1 ps
+Hold delay cells in all                13,447            14,412
+Power, tile, top                       16.80, 149.56 mW  16.81, 149.78 mW
+Tile drop VDD, VSS                     0.169%, 0.184%    0.169%, 0.185%
+Top drop at the nominal map            0.741%, 0.803%    0.741%, 0.803%
+=====================================  ================  ================
+
+The tile's repair added only 12 cells on the return inputs, and the top's
+tree came out different with the new views: its latency fell by 22 ps, its
+reference moved with it, and its hold repair put 250 more cells on the PE
+return inputs (1,176 against 926). The share of each change in the gain
+was not separated. The scan checks then failed at the top: chain 64 forks
+after 459 flops (scan shift) and 113 scan flops lie on no chain (floorplan
+check). A buffer of the setup repair, ``rebuffer28285``, drives the scan
+inputs of both ``west_data[224]`` and ``west_data[166]`` of the activation
+stage. The fork is already in the database after the clock tree stage,
+which reorders the top's chains by clock leaf and then repairs setup, and
+not after placement; which of the two made it was not found in the time
+left. t5 was withdrawn (its budget line taken out again) and the release
+stays on t2's layouts; the IR alignment, drop maps, bench checks and pin
+check of that run were stopped unrun. The tile's views were not written
+from the open extractor's SPEF, nor tile 0's branch of the top's tree
+balanced against the others, which would move the window rather than widen
+it.
 
 4 Not Checked
 =============

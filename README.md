@@ -71,7 +71,10 @@ following table.
 
 Release 1.1's flat timing read the flow's own parasitics; on those, Release
 1.2 reads setup +42.17 ps and hold -1.51 ps. The misses and the attempts
-made at each are given in record IR 01 and in `signoff/pending`.
+made at each are given in record IR 01 and in `signoff/pending`. A hold
+budget at the tile's PE return valid inputs (trial t5, commit bed8522) met
+flat timing (+3.38 ps) and the top's +5 ps at FF (+10.1 ps), but its top
+layout forked a scan chain, and it was withdrawn.
 
 ## Release 1.1
 
@@ -270,6 +273,11 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   setup keeps about 28 to 31 ps, and at FF their hold +3.2 ps at the top,
   with -4.94 ps in flat timing. Delay added at the top costs more setup at SS
   than it gives hold at FF (record IR 01).
+- The top's clock tree stage reorders its scan chains by clock leaf and then
+  repairs setup, and checks no chain itself. In trial t5 of record IR 01 a
+  setup repair buffer came to drive two scan inputs, which the scan shift
+  and the floorplan check found after layout. The released layouts pass
+  both checks.
 - The top's tree is built by the layout tool's clock tree builder, which
   parts the stream input and the west broadcast near the root although both
   sit at the spine's centre. A trunk built by script reached the tile pins
