@@ -303,10 +303,16 @@ was not separated. The scan checks then failed at the top: chain 64 forks
 after 459 flops (scan shift) and 113 scan flops lie on no chain (floorplan
 check). A buffer of the setup repair, ``rebuffer28285``, drives the scan
 inputs of both ``west_data[224]`` and ``west_data[166]`` of the activation
-stage. The fork is already in the database after the clock tree stage,
-which reorders the top's chains by clock leaf and then repairs setup, and
-not after placement; which of the two made it was not found in the time
-left. t5 was withdrawn (its budget line taken out again) and the release
+stage. The fork is made by the setup repair of the top's clock tree stage. A
+probe copy of the stage on t5's database traced each scan input through
+buffers to the register that feeds it: no two scan inputs shared a source
+after placement, after the tree or after the chains were reordered by clock
+leaf, and after ``repair_timing -setup`` the scan input of
+``west_data[166]`` was fed from ``west_data[163]``, through the new buffer,
+as that of ``west_data[224]`` already was. Its own predecessor was left
+without a successor, which cut the chain. Sign-off's equivalence check
+holds ``scan_en`` at 0 and so does not compare scan wiring; the scan shift
+and the floorplan check found it. t5 was withdrawn (its budget line taken out again) and the release
 stays on t2's layouts; the IR alignment, drop maps, bench checks and pin
 check of that run were stopped unrun. The tile's views were not written
 from the open extractor's SPEF, nor tile 0's branch of the top's tree

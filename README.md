@@ -274,10 +274,12 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   with -4.94 ps in flat timing. Delay added at the top costs more setup at SS
   than it gives hold at FF (record IR 01).
 - The top's clock tree stage reorders its scan chains by clock leaf and then
-  repairs setup, and checks no chain itself. In trial t5 of record IR 01 a
-  setup repair buffer came to drive two scan inputs, which the scan shift
-  and the floorplan check found after layout. The released layouts pass
-  both checks.
+  repairs setup, and checks no chain itself. In trial t5 of record IR 01 the
+  setup repair fed a scan input from the wrong register, through a new
+  buffer, so that two scan inputs shared one source and a chain was cut.
+  Sign-off's equivalence check holds `scan_en` at 0 and does not see scan
+  wiring; the scan shift and the floorplan check found it after layout. The
+  released layouts pass both checks.
 - The top's tree is built by the layout tool's clock tree builder, which
   parts the stream input and the west broadcast near the root although both
   sit at the spine's centre. A trunk built by script reached the tile pins
