@@ -117,6 +117,11 @@ against Release 1.1, the tile's setup against Release 1.1, the top's
 latency and skew, and the tile's VSS gap stand open in ``signoff/pending``,
 with the attempts of record IR 01. ``make release`` ends in FAIL because
 flat timing fails; both levels' sign-off runs pass under the release bars.
+After the release, trial t5 (commit bed8522, runs tile-24-signoff and
+top-16-signoff) gave the tile's PE return valid inputs a hold budget 10 ps
+early and met flat timing (+3.38 ps) and the top's +5 ps at FF (+10.1 ps),
+but the top's setup repair cut a scan chain, and the trial was withdrawn at
+e27697d; HEAD builds the release's layouts (record IR 01).
 The runs of the counter clear are extra benches, which do not count at a
 release. The drc check ran on 36 of 117 windows in the tile and 303 of
 1,512 at the top, and ASAP7 has no LVS deck. The known limits of the README
