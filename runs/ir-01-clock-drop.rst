@@ -312,7 +312,12 @@ leaf, and after ``repair_timing -setup`` the scan input of
 as that of ``west_data[224]`` already was. Its own predecessor was left
 without a successor, which cut the chain. Sign-off's equivalence check
 holds ``scan_en`` at 0 and so does not compare scan wiring; the scan shift
-and the floorplan check found it. t5 was withdrawn (its budget line taken out again) and the release
+and the floorplan check found it. The clock tree and route stages of both
+levels now trace every chain after their repairs and stop unless the chains
+hold every scan flop once. Run on t5's database, the top's clock tree stage
+stopped with 5,116 of 5,425 scan flops reached; with the check, the
+release's tile and top were rebuilt from their floorplans and their final
+DEF files came out equal to the hashes in ``eco/start.sha256``. t5 was withdrawn (its budget line taken out again) and the release
 stays on t2's layouts; the IR alignment, drop maps, bench checks and pin
 check of that run were stopped unrun. The tile's views were not written
 from the open extractor's SPEF, nor tile 0's branch of the top's tree

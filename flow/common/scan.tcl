@@ -183,6 +183,30 @@ proc trace_scan_chain {in_port} {
   return $chain
 }
 
+# Stops the stage unless chains first to last, traced from their scan
+# inputs through buffers, hold every scan flop of the level once. The setup
+# repair was seen to feed a scan input from the wrong register through a
+# new buffer, which forked one chain and cut it; the equivalence checks
+# hold scan_en at 0 and do not see that.
+proc check_scan_chains {first last} {
+  set block  [ord::get_db_block]
+  set traced 0
+  for {set c $first} {$c <= $last} {incr c} {
+    incr traced [llength [trace_scan_chain "scan_in\[$c\]"]]
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL" && $si ne ""} {
+      incr flops
+    }
+  }
+  if {$traced != $flops} {
+    error "scan chains $first to $last reach $traced of $flops scan flops"
+  }
+  puts "scan chains $first to $last: $traced of $flops scan flops"
+}
+
 # Removes buffers and inverters whose outputs drive nothing, repeatedly.
 proc remove_idle_buffers {} {
   set removed 0

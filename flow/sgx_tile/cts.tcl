@@ -243,6 +243,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+check_scan_chains 0 7
 
 # ----------------------------------------------------------------------------
 # Save

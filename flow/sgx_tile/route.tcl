@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 
 open_stage cts 1
 source $::env(FLOW_TOOL_SETTINGS)
@@ -74,6 +75,7 @@ detailed_route -output_drc $build_dir/reports/route/drc.rpt
 # ----------------------------------------------------------------------------
 # The database and DEF are written before extraction, which drops the
 # router's patches.
+check_scan_chains 0 7
 save_stage route
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route.spef

@@ -124,6 +124,7 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+check_scan_chains 64 71
 
 # ----------------------------------------------------------------------------
 # Save

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 source flow/sgx_top/tile_views.tcl
 source flow/sgx_top/timing.tcl
 
@@ -76,4 +77,5 @@ detailed_route -output_drc $report_dir/drc.rpt
 # ----------------------------------------------------------------------------
 # Save
 # ----------------------------------------------------------------------------
+check_scan_chains 64 71
 save_stage route

@@ -273,13 +273,17 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   setup keeps about 28 to 31 ps, and at FF their hold +3.2 ps at the top,
   with -4.94 ps in flat timing. Delay added at the top costs more setup at SS
   than it gives hold at FF (record IR 01).
-- The top's clock tree stage reorders its scan chains by clock leaf and then
-  repairs setup, and checks no chain itself. In trial t5 of record IR 01 the
-  setup repair fed a scan input from the wrong register, through a new
-  buffer, so that two scan inputs shared one source and a chain was cut.
-  Sign-off's equivalence check holds `scan_en` at 0 and does not see scan
-  wiring; the scan shift and the floorplan check found it after layout. The
-  released layouts pass both checks.
+- In trial t5 of record IR 01 the top's setup repair, after the chains were
+  reordered by clock leaf, fed a scan input from the wrong register through
+  a new buffer, so that two scan inputs shared one source and a chain was
+  cut. Sign-off's equivalence check holds `scan_en` at 0 and does not see
+  scan wiring; the scan shift and the floorplan check found it after
+  layout. The clock tree and route stages of both levels now trace every
+  chain after their repairs and stop unless the chains hold every scan flop
+  once (`check_scan_chains` in `flow/common/scan.tcl`). On t5's database the check
+  stopped the stage (5,116 of 5,425 scan flops reached); the release's
+  layouts, rebuilt with it, are byte-equal to those signed off (DEF hashes
+  in `eco/start.sha256`). The check has no fault run of its own in make.
 - The top's tree is built by the layout tool's clock tree builder, which
   parts the stream input and the west broadcast near the root although both
   sit at the spine's centre. A trunk built by script reached the tile pins
