@@ -37,7 +37,7 @@ $(shell test -L $(BUILD) && mkdir -p "$$(readlink $(BUILD))")
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route final gds picture views check equiv early \
+.PHONY: all synth floorplan place cts route final gds picture views check equiv early scan-chain-fault \
         early-synth floorplan-check congestion ir-alignment ci ci-layout ci-function clean
 
 all: place
@@ -446,6 +446,11 @@ pin-check-fault: FORCE
 	  && grep -q '^PIN CHECK FAIL $(TILE): 1 differences$$' $$dir/fault.log \
 	  || { echo "moved pin: failed for another reason"; exit 1; }
 
+# The tile's placed chains with one forked: the chain check must fail
+scan-chain-fault: $(BUILD)/$(TILE)/place.odb
+	SCAN_CHAINS="0 7" $(call layout,$(TILE),flow/common/scan_fault.tcl,$(BUILD)/$(TILE)/scan_fault.log)
+	@grep -h 'scan chain fault\|forked chain found\|SCAN CHAIN FAULT' $(BUILD)/$(TILE)/scan_fault.log
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -791,6 +796,7 @@ ci: ci-layout ci-function
 
 ci-layout:
 	$(MAKE) LEVEL=$(TILE) synth place check equiv floorplan-check early
+	$(MAKE) scan-chain-fault
 	$(MAKE) LEVEL=$(TOP) synth early-synth xprop-$(TOP)
 
 # The bench at both levels, with the runs of the counter clear; coverage

@@ -145,6 +145,19 @@ proc stitch_scan_chain {chain in_port out_port} {
 # ----------------------------------------------------------------------------
 # Reordering behind the clock tree
 # ----------------------------------------------------------------------------
+# Buffers and inverters of the library. Synthesis also uses the CKINVDC
+# cells as logic inverters, and the setup repair may hang a scan input
+# behind one of them and an inverter of its own: a chain traced through
+# BUF, HB and INV cells alone then ended there, and the reorder behind the
+# clock tree joined its successor to the wrong flop, which forked it.
+proc is_buffer_cell {master_name} {
+  return [regexp {^(BUF|HB|INV|CKINVDC)} $master_name]
+}
+
+proc is_inverter_cell {master_name} {
+  return [regexp {^(INV|CKINVDC)} $master_name]
+}
+
 # Loads reached from a net through buffers and inverters alone.
 proc scan_loads {net} {
   set found {}
@@ -156,7 +169,7 @@ proc scan_loads {net} {
     set pin  [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found $iterm
-    } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    } elseif {[is_buffer_cell [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend found {*}[scan_loads [$output getNet]]
@@ -183,16 +196,60 @@ proc trace_scan_chain {in_port} {
   return $chain
 }
 
-# Stops the stage unless chains first to last, traced from their scan
-# inputs through buffers, hold every scan flop of the level once. The setup
-# repair was seen to feed a scan input from the wrong register through a
-# new buffer, which forked one chain and cut it; the equivalence checks
-# hold scan_en at 0 and do not see that.
+# The cell output or port that drives a net, traced back through buffers
+# and inverters, and the number of inverters passed.
+proc net_source {net} {
+  set inverters 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      set ports [$net getBTerms]
+      if {[llength $ports] == 1} {
+        return [list [[lindex $ports 0] getName] $inverters]
+      }
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![is_buffer_cell $master]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inverters]
+    }
+    incr inverters [is_inverter_cell $master]
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none $inverters]
+}
+
+# Stops the stage unless the chains first to last, traced from their scan
+# inputs through buffers and inverters, hold every scan flop of the level
+# once, each scan input driven by its predecessor's output (or the chain's
+# scan_in) through an even number of inverters, and each scan_out by the
+# chain's last flop so. The equivalence checks hold scan_en at 0 and do not
+# see the scan wiring.
 proc check_scan_chains {first last} {
   set block  [ord::get_db_block]
   set traced 0
+  set faults {}
   for {set c $first} {$c <= $last} {incr c} {
-    incr traced [llength [trace_scan_chain "scan_in\[$c\]"]]
+    set chain    [trace_scan_chain "scan_in\[$c\]"]
+    set expected "scan_in\[$c\]"
+    foreach inst $chain {
+      lassign [net_source [[$inst findITerm SI] getNet]] origin inverters
+      if {$origin ne $expected || $inverters % 2} {
+        lappend faults "[$inst getName]/SI from $origin through $inverters inverters"
+      }
+      set expected "[$inst getName]/QN"
+    }
+    lassign [net_source [[$block findBTerm "scan_out\[$c\]"] getNet]] origin inverters
+    if {$origin ne $expected || $inverters % 2} {
+      lappend faults "scan_out\[$c\] from $origin through $inverters inverters"
+    }
+    incr traced [llength $chain]
   }
   set flops 0
   foreach inst [$block getInsts] {
@@ -201,10 +258,13 @@ proc check_scan_chains {first last} {
       incr flops
     }
   }
-  if {$traced != $flops} {
-    error "scan chains $first to $last reach $traced of $flops scan flops"
+  foreach fault [lrange $faults 0 9] {
+    puts "scan chain fault: $fault"
   }
-  puts "scan chains $first to $last: $traced of $flops scan flops"
+  if {$traced != $flops || [llength $faults] > 0} {
+    error "scan chains $first to $last reach $traced of $flops scan flops, [llength $faults] faulty links"
+  }
+  puts "scan chains $first to $last: $traced of $flops scan flops, every link whole"
 }
 
 # Removes buffers and inverters whose outputs drive nothing, repeatedly.
@@ -214,7 +274,7 @@ proc remove_idle_buffers {} {
   while {$again} {
     set again 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      if {![is_buffer_cell [[$inst getMaster] getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

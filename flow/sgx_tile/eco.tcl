@@ -4,6 +4,7 @@
 
 set platform_corners {ss ff tt}
 source flow/common/stage.tcl
+source flow/common/scan.tcl
 source $::env(FLOW_TOOL_SETTINGS)
 
 set start_dir $::env(ECO_START)
@@ -432,6 +433,7 @@ close $channel
 # ----------------------------------------------------------------------------
 # Save, extraction and reports
 # ----------------------------------------------------------------------------
+check_scan_chains 0 7
 save_stage final
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef

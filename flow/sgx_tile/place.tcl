@@ -37,6 +37,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_scan_chains 0 7
 
 # ----------------------------------------------------------------------------
 # Save

@@ -148,6 +148,7 @@ repair_timing -setup -setup_margin 0
 # ----------------------------------------------------------------------------
 detailed_placement
 check_placement -verbose
+check_scan_chains 64 71
 
 # ----------------------------------------------------------------------------
 # Save
