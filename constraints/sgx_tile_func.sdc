@@ -31,6 +31,12 @@ set_input_delay  {*}$outside -max 470 $pe_dst_in
 set_input_delay  {*}$outside -min 0   $pe_dst_in
 set_input_delay  {*}$outside -max 520 $pe_ret_in
 set_input_delay  {*}$outside -min 0   $pe_ret_in
+# The top reaches the end tiles' clock pins last (tile 0 some 27 ps after
+# tile 3 at FF), and flat timing counts the top's budgets from a reference
+# 6.5 ps earlier than the top's own. A return's valid bit, whose short path
+# into a merge node's write pointer set the flat hold, may therefore come
+# 10 ps before the tile's mean arrival; its long paths keep their setup.
+set_input_delay  {*}$outside -min -10 [get_ports pe_ret_valid*]
 set_output_delay {*}$outside -max 520 $pe_ret_out
 set_output_delay {*}$outside -min 0   $pe_ret_out
 

@@ -1,3 +1,3 @@
 # Written by make eco-start-hashes: final DEF files, relative to the build folder
-a0b9ecaee175f79021bb7181d3688dd92643a3f9b24081f44ba358bbcaf9229c  sgx_tile/final.def
-f71c09b6db1667a279493d36e15251f9c7598a126b3439aa9a3a4c0648d7bc9a  sgx_top/final.def
+d8e7b1bb8f07582f4a83f050467c0ea0c6c103736dab975a3e51cb3b60ed2516  sgx_tile/final.def
+87dae4d597fb156a835920677dc625b251ad265e99db7c2bc6987908af6d6bef  sgx_top/final.def
