@@ -58,7 +58,10 @@ TARGETS = {
 PLAIN_FLOPS = re.compile(r"^(DFF|DHL|DLL)")
 
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
-PASS_CELLS = re.compile(r"^(BUF|HB|INV)")
+# Buffers and inverters that a chain may pass. Synthesis uses the CKINVDC
+# cells as inverters too, and the setup repair may put a scan input behind
+# one of them.
+PASS_CELLS = re.compile(r"^(BUF|HB|INV|CKINVDC)")
 failures = []
 
 
