@@ -24,8 +24,8 @@ Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-23-release and
-top-15-release (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-26-release and
+top-18-release (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -80,7 +80,7 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-15-release, equal to those of
+as placed in the final layout of run top-18-release, equal to those of
 Release 1.1.
 
 .. list-table::
@@ -127,7 +127,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-23-release, equal to that of Release 1.1.
+from the abstract of run tile-26-release, equal to that of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -291,43 +291,43 @@ following table.
      - Limit
      - Run
    * - Tile power at the virus
-     - 16.80 mW
+     - 16.81 mW
      - none
-     - tile-23-release
+     - tile-26-release
    * - Top power at the virus, tiles included
-     - 149.56 mW
+     - 149.50 mW
      - none
-     - top-15-release
+     - top-18-release
    * - Tile drop, VDD and VSS
-     - 0.169%, 0.184%
+     - 0.169%, 0.185%
      - 0.8%
-     - tile-23-release
+     - tile-26-release
    * - Top drop at the nominal map, VDD and VSS
      - 0.741%, 0.803%
      - 1.6%
-     - top-15-release
+     - top-18-release
    * - Top drop, map moved 12.5 um in y, worse rail
      - 0.819%
      - 1.6%
-     - IR alignment of top-15-release
+     - IR alignment of top-18-release
    * - Top drop, map moved 25 um in y, worse rail
-     - 0.842%
+     - 0.843%
      - 1.6%
-     - IR alignment of top-15-release
+     - IR alignment of top-18-release
    * - Top drop, map moved 37.5 um in y, worse rail
-     - 0.798%
+     - 0.799%
      - 1.6%
-     - IR alignment of top-15-release
+     - IR alignment of top-18-release
    * - Top drop, map moved 12.5 um in x, worse rail
-     - 0.822%
+     - 0.824%
      - 1.6%
-     - IR alignment of top-15-release
+     - IR alignment of top-18-release
    * - Sum at 1.25 times the virus power, VDD and VSS
-     - (0.169% + 0.842%) x 1.25 = 1.26%, (0.184% + 0.822%) x 1.25 = 1.26%
+     - (0.169% + 0.843%) x 1.25 = 1.26%, (0.185% + 0.824%) x 1.25 = 1.26%
      - 3%
      - both levels
 
-The top's power counts each tile at the 16.80 mW of the tile's own run. The
+The top's power counts each tile at the 16.81 mW of the tile's own run. The
 IR alignment runs belong to the same ``make release`` as the two runs. Their
 summary gives the worse rail of each map only, and the rows above give the
 worse rail; the sums, rail by rail, add the worst of each rail over the five
@@ -369,7 +369,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with
 derates of 0.95 (early) and 1.05 (late). Inside the top, the tree of ``clk``
 drives the clock pin of each tile, and each tile's own tree continues from
 it. The trees of both levels are built of SLVT clock buffers alone. The
-top's own registers receive ``clk`` 396.1 ps after the clock pin on average
+top's own registers receive ``clk`` 372.6 ps after the clock pin on average
 at SS (Section 3.2). The input and output delays of the block are measured
 with ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output.
 
@@ -394,44 +394,44 @@ the block's clock pin.
      - Run
    * - tile ``clk``
      - Mean arrival at the registers
-     - 145.8
-     - 112.7
-     - 95.5
-     - tile-23-release
+     - 146.7
+     - 113.4
+     - 96.3
+     - tile-26-release
    * - tile ``clk``
      - Largest offset of the 3,752 port registers
-     - 9.5
-     - 8.3
-     - 8.0
-     - tile-23-release
+     - 10.2
+     - 8.6
+     - 8.4
+     - tile-26-release
    * - top ``clk``
      - Mean arrival at the top's registers
-     - 392.4
-     - 317.1
-     - 278.4
-     - top-15-release
+     - 371.1
+     - 294.9
+     - 255.4
+     - top-18-release
    * - top ``clk``
      - Largest offset of the 1,397 port registers
-     - 16.0
-     - 10.0
-     - 7.0
-     - top-15-release
+     - 17.3
+     - 13.5
+     - 11.3
+     - top-18-release
    * - top ``reg_clk``
      - Mean arrival at the registers
-     - 76.3
-     - 58.4
-     - 48.9
-     - top-15-release
+     - 79.3
+     - 60.7
+     - 50.7
+     - top-18-release
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
-     - 4.0
-     - 2.0
-     - 0.9
-     - top-15-release
+     - 4.2
+     - 2.1
+     - 0.8
+     - top-18-release
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make release`` of runs tile-23-release and top-15-release (Salvia-SGX
+``make release`` of runs tile-26-release and top-18-release (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -445,30 +445,31 @@ Sign-off Scripts, Section 4).
      - Mean at FF
      - Skew at FF
    * - tile ``clk``
-     - 153.3
-     - 163.7
-     - 22.3
-     - 99.7
-     - 19.2
+     - 154.1
+     - 165.7
+     - 23.8
+     - 100.5
+     - 18.6
    * - top ``clk``
-     - 396.1
-     - 413.1
-     - 42.0
-     - 278.3
-     - 25.2
+     - 372.6
+     - 393.2
+     - 44.8
+     - 253.6
+     - 21.3
    * - top ``reg_clk``
-     - 79.2
-     - 80.9
-     - 6.9
-     - 50.3
-     - 2.1
+     - 82.1
+     - 83.5
+     - 7.1
+     - 52.1
+     - 2.3
 
 The sign-off of the top counts the mean arrival over the top's own registers
 only. The flat timing of both levels counts it over all registers of the
 flat design, tile registers included, so the two can differ by the
-difference of these means. At FF in Release 1.2 the register that flat
-timing takes as its reference arrives 6.5 ps (early arrival) before the
-top's, so a port's hold reads that much worse there.
+difference of these means. At FF in the first release runs of Release 1.2
+(at d21358e) the register that flat timing takes as its reference arrived
+6.5 ps (early arrival) before the top's, so a port's hold read that much
+worse there.
 
 3.3 Clocking of the registers outside
 -------------------------------------
@@ -778,7 +779,7 @@ output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
 the final netlists in the scan shift check of the ``make release`` of runs
-tile-23-release and top-15-release, which shifted every chain clean.
+tile-26-release and top-18-release, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -892,14 +893,16 @@ the items given in the following table.
 
 The timing of the layouts is given in the following table in ps. The flat
 figures come from timing both levels' netlists and the sign-off runs'
-parasitics together in the same ``make release``. The flat hold at FF
-misses by 4.94 ps, on a PE return input into tile 0 (``pe_ret_valid[4]``),
-while each level alone meets hold. Of the gap to the top's +3.2 ps, about
-6.5 ps come from the mean arrival that the budgets count from (Section 3.2)
-and about 1.7 ps from the tile's timing view (Section 9). At these inputs
-of the end tiles the top's setup at SS keeps about 28 to 31 ps, and each
-picosecond of delay added at the top costs more setup at SS than it gives
-hold at FF.
+parasitics together in the same ``make release``. The flat hold at FF is
++4.32 ps, on a PE return input into tile 7 (``pe_ret_valid[127]``). The
+tile takes a hold budget 10 ps before its mean arrival at its 16
+``pe_ret_valid`` inputs, since the top reaches the end tiles' clock pins
+last and flat timing counts from an earlier reference (Section 3.2);
+without it the first release runs of Release 1.2 read -4.94 ps there. The
+top's worst setup, +13.7 ps, is on ``pe_ret_valid[15]`` into tile 0,
+behind a delay cell of the top's hold repair; at these inputs of the end
+tiles each picosecond of delay added at the top costs more setup at SS than
+it gives hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -911,20 +914,20 @@ hold at FF.
      - Hold at FF
      - Run
    * - Tile
-     - +68.3
-     - +26.0
-     - +8.0
-     - tile-23-release
+     - +64.6
+     - +25.2
+     - +9.4
+     - tile-26-release
    * - Top
-     - +28.2
-     - +15.6
-     - +3.2
-     - top-15-release
+     - +13.7
+     - +27.0
+     - +10.1
+     - top-18-release
    * - Flat, both levels
-     - +46.13
-     - +13.38
-     - -4.94
-     - flat timing of tile-23-release and top-15-release
+     - +28.61
+     - +19.34
+     - +4.32
+     - flat timing of tile-26-release and top-18-release
 
 The cell counts are given in the following table.
 
@@ -939,19 +942,19 @@ The cell counts are given in the following table.
    * - Cells after synthesis
      - 30,730
      - 14,897
-     - tile-23-release, top-15-release
+     - tile-26-release, top-18-release
    * - Placed cells
-     - 35,273
-     - 37,066
-     - tile-23-release, top-15-release
+     - 35,340
+     - 36,943
+     - tile-26-release, top-18-release
    * - Hold delay cells
-     - 1,419
-     - 2,095
-     - tile-23-release, top-15-release
+     - 1,483
+     - 2,448
+     - tile-26-release, top-18-release
    * - SLVT share
-     - 1.52%
-     - 4.39%
-     - level figures of tile-23-release and top-15-release
+     - 1.69%
+     - 3.42%
+     - level figures of tile-26-release and top-18-release
 
 Placed cells leave out taps, fill and decap, and at the top the tile
 instances. The hold delay cells are those that the hold repair added. The
@@ -983,8 +986,9 @@ The following were not checked, or were checked only in part:
   parasitics and does not compare them with the tile's timing models.
 * The tile's timing models are written from the router's own extraction,
   not from sign-off's extractor. Written from sign-off's SPEF, the FF model
-  asks 1.2 ps more hold at the inputs on the mean (-3.3 to +3.9 ps), and
-  1.7 ps more at ``pe_ret_valid[4]``.
+  asked 1.2 ps more hold at the inputs on the mean (-3.3 to +3.9 ps), and
+  1.7 ps more at ``pe_ret_valid[4]``, on the layouts of the first release
+  runs of Release 1.2 (at d21358e); this was not measured again.
 * The clocking of the registers outside the block within the window of
   Section 3.3 is the chip's to check. The block's sign-off checks only its
   own registers.

@@ -629,8 +629,8 @@ The trial synthesis gave about 5,200 um\ :sup:`2` of cells with scan, so the
 outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
 core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
 floorplan. The clock tree and the hold repair bring the routed tile to
-57.5%. These are the frozen outline's figures, measured by the tile's whole
-sign-off in run tile-21-signoff (Runs, Section 1) of Release 1.2, whose
+57.3%. These are the frozen outline's figures, measured by the tile's whole
+sign-off in run tile-26-release (Runs, Section 1) of Release 1.2, whose
 outline and pins equal those of Release 1.0 and 1.1.
 
 The forward path runs from south to north in bands. The beat FIFO and route
@@ -904,8 +904,8 @@ on each level's final database, without fill and decap.
      - All levels
    * - Logic from synthesis
      - 20,470
-     - 8,597
-     - 172,357
+     - 8,571
+     - 172,331
    * - Scan flops
      - 9,541
      - 5,425
@@ -928,24 +928,24 @@ on each level's final database, without fill and decap.
      - 56
    * - Clock buffers
      - 121
-     - 266
-     - 1,234
+     - 253
+     - 1,221
    * - Hold delay cells
-     - 1,419
-     - 2,095
-     - 13,447
+     - 1,483
+     - 2,448
+     - 14,312
    * - Repair buffers and rebuilt logic
-     - 1,879
-     - 11,749
-     - 26,781
+     - 1,882
+     - 11,320
+     - 26,376
    * - Placed cells
-     - 36,497
-     - 41,585
-     - 333,561
+     - 36,564
+     - 41,470
+     - 333,982
    * - Placed cells without taps
-     - 35,273
-     - 37,058
-     - 319,242
+     - 35,340
+     - 36,943
+     - 319,663
    * - Cells from synthesis
      - 30,730
      - 14,905
@@ -956,7 +956,7 @@ The tile synthesizes to 10% more cells than the estimate, because it holds
 that this specification names). Layout adds one port buffer for each of its
 1,452 signal pins, taps every 25 um along each row, and about 1,900 repair
 cells. The clock tree adds 121 buffers and copies clock gates (Section 13).
-Hold repair adds 1,419 delay cells, mostly on the broadcast, PE return and
+Hold repair adds 1,483 delay cells, mostly on the broadcast, PE return and
 scan shift paths, since every port path starts at the mean clock arrival
 and the 5% derates act on the whole clock path.
 
@@ -964,15 +964,15 @@ The top synthesizes to 7% fewer cells than the estimate. Its layout adds
 the 7,680 buffers of the port strip, one for each PE pin of the tiles, and
 1,173 more at its own ports. Its rows span 1,074 um, and their taps are
 4,527 cells. The broadcast, the merge tree and the activation bus run up to
-490 um along the spine, and repair buffers them with about 11,700 cells,
-which is most of the difference. Hold repair adds 2,095 delay cells, almost
+490 um along the spine, and repair buffers them with about 11,300 cells,
+which is most of the difference. Hold repair adds 2,448 delay cells, almost
 all on the stream and PE return inputs, whose paths start at the mean clock
 arrival. The PE return buffers of the strip are themselves delay cells, so
 those paths need no second cell.
 
 The planned size of the design is therefore about 36,500 placed cells in
-each tile and about 41,600 in the top, or about 334,000 placed cells in all
-(319,000 without taps). Neither level was padded or cut to meet the earlier
+each tile and about 41,500 in the top, or about 334,000 placed cells in all
+(320,000 without taps). Neither level was padded or cut to meet the earlier
 estimate.
 
 The risks are listed in the following table with the run that judges each.

@@ -76,6 +76,10 @@ tile-23-release         2026-12-23  d21358e      tile    release      +68.3   0 
 top-15-release          2026-12-23  d21358e      top     release      +28.2   0       +3.2   -            0     4,610   37,066
 tile-24-signoff         2026-12-23  bed8522      tile    sign-off     +64.6   0       +9.4   -            0     5,829   35,340
 top-16-signoff          2026-12-23  bed8522      top     sign-off     +32.0   0       +10.1  -            0     4,672   35,989
+tile-25-signoff         2026-12-23  acf8f9b      tile    sign-off     +64.6   0       +9.4   -            0     5,829   35,340
+top-17-signoff          2026-12-23  acf8f9b      top     sign-off     +13.7   0       +10.1  -            0     4,614   36,951
+tile-26-release         2026-12-23  7c859d0      tile    release      +64.6   0       +9.4   -            0     5,829   35,340
+top-18-release          2026-12-23  7c859d0      top     release      +13.7   0       +10.1  -            0     4,614   36,951
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -85,7 +89,9 @@ and ``5bf3c4a + t`` are those commits with the working tree. In
 in ``1547a02 + t`` the grid and hold repair changes of the top-03 record,
 which were built in a side folder. Runs
 tile-24-signoff and top-16-signoff are trial t5 of record IR 01, whose top
-failed the scan checks and was withdrawn. The trial
+failed the scan checks and was withdrawn; runs tile-25-signoff to
+top-18-release build t5 again with the chain trace mended, and are Release
+1.2 (record Release 03). The trial
 runs of record IR 01 (e0 to e5, b1 to b10 and t1 to t5) stand in that
 record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought

@@ -277,10 +277,10 @@ flat paths at FF all started at a return's valid bit, so run t5 lowered the
 tile's hold budget by 10 ps at the 16 ``pe_ret_valid`` pins alone (commit
 bed8522). Its ``make signoff`` in a clean clone (runs tile-24-signoff and
 top-16-signoff) gave SIGNOFF PASS at both levels and the following figures
-against the release's:
+against those of the release runs at d21358e:
 
 =====================================  ================  ================
-Figure                                 Release 1.2       t5
+Figure                                 d21358e           t5
 =====================================  ================  ================
 Flat hold at FF, setup at SS           -4.94, +46.13 ps  +3.38, +43.46 ps
 Top setup SS, hold SS, hold FF         +28.2, +15.6,     +32.0, +25.5,
@@ -301,28 +301,64 @@ reference moved with it, and its hold repair put 250 more cells on the PE
 return inputs (1,176 against 926). The share of each change in the gain
 was not separated. The scan checks then failed at the top: chain 64 forks
 after 459 flops (scan shift) and 113 scan flops lie on no chain (floorplan
-check). A buffer of the setup repair, ``rebuffer28285``, drives the scan
-inputs of both ``west_data[224]`` and ``west_data[166]`` of the activation
-stage. The fork is made by the setup repair of the top's clock tree stage. A
-probe copy of the stage on t5's database traced each scan input through
-buffers to the register that feeds it: no two scan inputs shared a source
-after placement, after the tree or after the chains were reordered by clock
-leaf, and after ``repair_timing -setup`` the scan input of
-``west_data[166]`` was fed from ``west_data[163]``, through the new buffer,
-as that of ``west_data[224]`` already was. Its own predecessor was left
-without a successor, which cut the chain. Sign-off's equivalence check
-holds ``scan_en`` at 0 and so does not compare scan wiring; the scan shift
-and the floorplan check found it. The clock tree and route stages of both
-levels now trace every chain after their repairs and stop unless the chains
-hold every scan flop once. Run on t5's database, the top's clock tree stage
-stopped with 5,116 of 5,425 scan flops reached; with the check, the
-release's tile and top were rebuilt from their floorplans and their final
-DEF files came out equal to the hashes in ``eco/start.sha256``. t5 was withdrawn (its budget line taken out again) and the release
-stays on t2's layouts; the IR alignment, drop maps, bench checks and pin
-check of that run were stopped unrun. The tile's views were not written
-from the open extractor's SPEF, nor tile 0's branch of the top's tree
-balanced against the others, which would move the window rather than widen
-it.
+check), and t5 was withdrawn (e27697d). The clock tree and route stages of
+both levels were then made to trace every chain after their repairs and
+stop unless the chains hold every scan flop once (249f04b); on t5's
+database the top's clock tree stage stopped with 5,116 of 5,425 scan flops
+reached.
+
+The fork was first put down to the setup repair of the top's clock tree
+stage, since a chain traced through buffers after it showed the scan
+inputs of ``west_data[224]`` and ``west_data[166]`` of the activation stage
+on one new buffer fed from ``west_data[163]``. A probe of the placement
+and clock tree stages on a rebuild of t5 showed otherwise. The placement
+stage's setup repair had hung the scan input of ``west_data[166]``, whose
+predecessor is ``west_data[163]``, behind two inverters: a ``CKINVDCx16``
+of the netlist, which also drives logic, and a new ``INVxp33``. That shifts
+correctly. The project's chain trace passed BUF, HB and INV cells but not
+the CKINVDC cells, which synthesis uses as inverters, so the reorder behind
+the clock tree saw chain 64 end at ``west_data[163]``, reordered the flops
+up to there and joined ``scan_out[64]`` to the last of them. The flops from
+``west_data[166]`` on were left hanging off ``west_data[163]``, and the
+clock tree stage's setup repair then put that input beside
+``west_data[224]``'s, where the check saw the fork. The cut was the
+reorder's, not the repair's.
+
+The trace now passes the CKINVDC cells too (1838766), and the chain check
+runs after the placement stage as well and checks every link: each scan
+input driven by its predecessor's output, or by the chain's scan input,
+through an even number of inverters, and each scan output by its chain's
+last flop. ``make scan-chain-fault`` forks a placed tile chain and shows
+the check failing. The release's tile and top, rebuilt with it, came out
+equal to the hashes of the release's layouts. t5's budget line was then put
+back (acf8f9b). On that build every chain of both levels was whole after
+placement, the clock tree and routing, and the sign-off command's slack
+item and parasitics gave the following, against the first t5 build:
+
+=====================================  ================  ================
+Figure                                 t5, first build   t5, rebuilt
+=====================================  ================  ================
+Flat hold at FF, setup at SS           +3.38, +43.46 ps  +4.32, +28.61 ps
+Top setup SS, hold FF                  +32.0, +10.1 ps   +13.7, +10.06 ps
+Tile setup SS, hold FF                 +64.6, +9.4 ps    +64.6, +9.4 ps
+=====================================  ================  ================
+
+The tile is the same. The top differs from the first build from the
+reorder on, since its chain 64 is now reordered whole. Its setup is limited
+by one path, ``pe_ret_valid[15]`` into tile 0 (+13.7 ps at SS; the next is
++28.1 ps, ``pe_dst_ready[62]`` into tile 3). The top's hold repair put an
+``HB2xp67`` on it (44 ps at SS), and on the sign-off parasitics that
+input keeps +29.1 ps of hold at FF, against +10.06 ps for the top as a
+whole. With t5 the tile's view asks 138 ps of setup and 33 ps of hold at
+SS there, against 104 and 64 ps in the release's, so the tile's own hold
+repair moved the window of that input by some 30 ps. The hold repair keeps
+30 ps of setup on the open extractor's parasitics of the first detailed
+route; the path lost the rest once the new cell was routed. This was not
+mended: a change to the top's hold repair would have asked another full
+sign-off and release, which did not fit. These layouts are Release 1.2:
+``make signoff`` at acf8f9b and ``make release`` at 7c859d0 (runs
+tile-25-signoff to top-18-release) signed both levels off with flat timing
+passing, and record Release 03 gives their figures.
 
 4 Not Checked
 =============
