@@ -6,6 +6,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/sgx_top/tile_views.tcl
 source flow/sgx_top/timing.tcl
+source flow/sgx_top/hold_cells.tcl
 
 open_stage global_route 1
 source $::env(FLOW_TOOL_SETTINGS)
@@ -55,6 +56,13 @@ foreach corner $platform_corners {
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 
+# At SS the margin binds nowhere, and the top's worst hold there is a scan
+# shift path from an ungated register into a gated one, whose clock comes
+# late through its gate (27.0 ps at sign-off on Release 1.2's first layout,
+# against 27.9 ps at Release 1.1). Ends under 30 ps at SS on these wires get
+# one delay cell, 2 ps above that figure for the wires still to come.
+puts "hold pads at SS: [pad_hold_at_ss 30 30]"
+
 # A delay cell put at the driver end of a long activation wire broke the
 # slew limit (0.42 ns) and setup by 23 ps, so slew and load are repaired
 # once more over the new cells.
@@ -71,6 +79,41 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+global_route -end_incremental
+detailed_route -output_drc $report_dir/drc_second.rpt
+
+# ----------------------------------------------------------------------------
+# Hold cells trimmed on the routed wires
+# ----------------------------------------------------------------------------
+# The hold repair keeps 30 ps of setup with its new cells' wires estimated.
+# On Release 1.2's first layout, pe_ret_valid[15] into tile 0 read +13.7 ps
+# of setup at sign-off behind an HB2xp67 of the repair (44 ps at SS), with
+# 29.1 ps of hold at FF to spare. The routed layout is extracted again, and
+# each hold cell on an end under 30 ps of setup is made smaller while every
+# path through it keeps 20 ps of hold at SS and FF: the repair's margin of
+# 10 ps, and about 8 ps by which flat timing reads the PE return inputs
+# worse than the top does with the tile's views (the budgets' reference and
+# the views' parasitics).
+write_def $build_dir/route_second.def
+set ::env(EXTRACT_DEF)  $build_dir/route_second.def
+set ::env(EXTRACT_SPEF) $build_dir/route_trim.spef
+exec $::env(FLOW_EXTRACTOR) -no_splash -exit flow/sgx_top/extract.tcl \
+  >& $build_dir/route_trim_extract.log
+foreach corner $platform_corners {
+  read_spef -corner $corner $build_dir/route_trim.spef
+}
+read_top_constraints
+foreach corner $platform_corners {
+  read_spef -corner $corner $build_dir/route_trim.spef
+}
+global_route -start_incremental
+set trimmed [trim_hold_cells 30 20]
+puts "hold cells trimmed: [llength $trimmed]"
+
+# A smaller cell leaves a gap of a site or two beside it, filled again.
+filler_placement -prefix trim_fill_ $fill_cells
+global_connect
+check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt
 
