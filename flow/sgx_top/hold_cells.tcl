@@ -1,8 +1,6 @@
 # ============================================================================
-# hold_cells.tcl : the top's hold cells, padded at SS and trimmed by setup
+# hold_cells.tcl : top hold cells padded at SS, trimmed by setup
 # ============================================================================
-# Sourced by the route stage. Both procedures time the design as it stands,
-# on the parasitics that the stage has read, one corner at a time.
 
 # Delay cells by size, shortest delay first. The hold repair draws on these.
 set hold_cell_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
