@@ -2,7 +2,7 @@
 # extract.tcl : top parasitics by the open extractor
 # ============================================================================
 # Run by the open OpenROAD build on a DEF that the route stage writes. The
-# route stage times its hold repair on this SPEF.
+# route stage times its hold repair and the trim of its delay cells on it.
 
 source flow/common/cells.tcl
 

@@ -6,7 +6,6 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/sgx_top/tile_views.tcl
 source flow/sgx_top/timing.tcl
-source flow/sgx_top/hold_cells.tcl
 
 open_stage global_route 1
 source $::env(FLOW_TOOL_SETTINGS)
@@ -14,6 +13,35 @@ source $::env(FLOW_TOOL_SETTINGS)
 set_routing_layers -signal $signal_layer_lowest-M7 -clock M4-M7
 set report_dir $build_dir/reports/route
 file mkdir $report_dir
+
+# The layout as it stands, extracted by the open extractor and read at both
+# corners. The port budgets are read again in between, as in every stage.
+proc read_open_extraction {name} {
+  global build_dir platform_corners tile_lef
+  write_def $build_dir/$name.def
+  set ::env(EXTRACT_DEF)       $build_dir/$name.def
+  set ::env(EXTRACT_BLOCK_LEF) $tile_lef
+  set ::env(EXTRACT_SPEF)      $build_dir/$name.spef
+  exec $::env(FLOW_EXTRACTOR) -no_splash -exit flow/sgx_top/extract.tcl \
+    >& $build_dir/${name}_extract.log
+  foreach corner $platform_corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+  read_top_constraints
+  foreach corner $platform_corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# Worst slack in ps of the paths through a pin at one corner
+proc pin_slack {pin delay corner} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner \
+               -sort_by_slack]
+  if {[llength $paths] == 0} {
+    error "no $delay path through [get_full_name $pin] at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -24,12 +52,12 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 # ----------------------------------------------------------------------------
 # Hold repair on extracted wires
 # ----------------------------------------------------------------------------
-# Hold is repaired here alone, once, and only the nets that this touches
-# are routed again. The global route's wires read the clock trunk to the
-# tiles up to 80 ps slower than extraction does, and hold repaired on them
-# put some 8,000 delay cells on PE paths that kept 50 to 90 ps once
-# extracted. Setup is left as routed: repaired here it sized down some
-# 12,000 cells, and the broadcast then missed by 100 ps once routed again.
+# Hold is repaired here, and only the nets that this touches are routed
+# again. The global route's wires read the clock trunk to the tiles up to
+# 80 ps slower than extraction does, and hold repaired on them put some
+# 8,000 delay cells on PE paths that kept 50 to 90 ps once extracted. Setup
+# is left as routed: repaired here it sized down some 12,000 cells, and the
+# broadcast then missed by 100 ps once routed again.
 #
 # The hold repair is timed on parasitics from the open extractor that
 # sign-off runs. The router's own extraction read the clock trunk faster:
@@ -40,28 +68,31 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 # 9.8 ps over at FF on that SPEF; 8 ps ended 6.4 ps over, and 12 ps 11.8 ps
 # over with 440 more delay cells. Setup keeps 30 ps, since a delay cell of
 # 76 ps on gather_ready otherwise took setup from 25 to 9 ps.
-write_def $build_dir/route_first.def
-set ::env(EXTRACT_DEF)       $build_dir/route_first.def
-set ::env(EXTRACT_BLOCK_LEF) $tile_lef
-set ::env(EXTRACT_SPEF)      $build_dir/route_repair.spef
-exec $::env(FLOW_EXTRACTOR) -no_splash -exit flow/sgx_top/extract.tcl \
-  >& $build_dir/route_extract.log
-foreach corner $platform_corners {
-  read_spef -corner $corner $build_dir/route_repair.spef
-}
-read_top_constraints
-foreach corner $platform_corners {
-  read_spef -corner $corner $build_dir/route_repair.spef
-}
+read_open_extraction route_repair
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 
-# At SS the margin binds nowhere, and the top's worst hold there is a scan
-# shift path from an ungated register into a gated one, whose clock comes
-# late through its gate (27.0 ps at sign-off on Release 1.2's first layout,
-# against 27.9 ps at Release 1.1). Ends under 30 ps at SS on these wires get
-# one delay cell, 2 ps above that figure for the wires still to come.
-puts "hold pads at SS: [pad_hold_at_ss 30 30]"
+# At SS the FF margin leaves the shift paths without logic, between flops
+# on one clock leaf, at about 27 ps of hold (27.0 ps at sign-off on the
+# top of record Release 03, against 27.9 ps at Release 1.1). Each end under
+# 30 ps at SS gets one HB1xp67 (up to 28 ps at SS) ahead of its pin, if its
+# setup keeps the 30 ps that the repair keeps after that. Ports are left.
+set hold_pads 0
+foreach path [find_timing_paths -path_delay min -corner ss -slack_max 30 \
+                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set end [get_property $path endpoint]
+  if {[string first / [get_full_name $end]] < 0} {
+    continue
+  }
+  if {[pin_slack $end max ss] < 60} {
+    puts "hold pad at SS: [get_full_name $end] left for its setup"
+    continue
+  }
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $end] \
+    -buffer_name hold_ss -net_name hold_ss_net
+  incr hold_pads
+}
+puts "hold pads at SS: $hold_pads"
 
 # A delay cell put at the driver end of a long activation wire broke the
 # slew limit (0.42 ns) and setup by 23 ps, so slew and load are repaired
@@ -85,30 +116,56 @@ detailed_route -output_drc $report_dir/drc_second.rpt
 # ----------------------------------------------------------------------------
 # Hold cells trimmed on the routed wires
 # ----------------------------------------------------------------------------
-# The hold repair keeps 30 ps of setup with its new cells' wires estimated.
-# On Release 1.2's first layout, pe_ret_valid[15] into tile 0 read +13.7 ps
-# of setup at sign-off behind an HB2xp67 of the repair (44 ps at SS), with
-# 29.1 ps of hold at FF to spare. The routed layout is extracted again, and
-# each hold cell on an end under 30 ps of setup is made smaller while every
-# path through it keeps 20 ps of hold at SS and FF: the repair's margin of
-# 10 ps, and about 8 ps by which flat timing reads the PE return inputs
-# worse than the top does with the tile's views (the budgets' reference and
-# the views' parasitics).
-write_def $build_dir/route_second.def
-set ::env(EXTRACT_DEF)  $build_dir/route_second.def
-set ::env(EXTRACT_SPEF) $build_dir/route_trim.spef
-exec $::env(FLOW_EXTRACTOR) -no_splash -exit flow/sgx_top/extract.tcl \
-  >& $build_dir/route_trim_extract.log
-foreach corner $platform_corners {
-  read_spef -corner $corner $build_dir/route_trim.spef
-}
-read_top_constraints
-foreach corner $platform_corners {
-  read_spef -corner $corner $build_dir/route_trim.spef
-}
+# The hold repair keeps 30 ps of setup, but its new cells' nets are not yet
+# routed when it times them. On the top of record Release 03, pe_ret_valid[15] into
+# tile 0 read +13.7 ps of setup at sign-off behind an HB2xp67 of the repair
+# (44 ps at SS), with 29.1 ps of hold at FF to spare. The routed layout is
+# extracted again. On each end under 30 ps of setup, each delay cell of the
+# repair on its worst path is made one size smaller at a time, until the end
+# keeps 30 ps of setup or a path through the cell would fall under 30 ps of
+# hold at SS or 20 ps at FF. The FF floor is the repair's margin and about
+# 8 ps by which flat timing reads the PE return inputs worse than the top
+# does with the tile's views (the budgets' reference and the views'
+# parasitics). A smaller cell keeps the larger one's place.
+read_open_extraction route_trim
 global_route -start_incremental
-set trimmed [trim_hold_cells 30 20]
-puts "hold cells trimmed: [llength $trimmed]"
+set hold_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set trimmed 0
+foreach path [find_timing_paths -path_delay max -corner ss -slack_max 30 \
+                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set end [get_property $path endpoint]
+  foreach point [get_property $path points] {
+    set pin_name [get_full_name [get_property $point pin]]
+    if {![regexp {^(hold[^/]*)/Y$} $pin_name -> cell]} {
+      continue
+    }
+    set master [get_property [get_cells $cell] ref_name]
+    if {![regexp {^(HB\d+xp67)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+      continue
+    }
+    set index [lsearch $hold_sizes $size]
+    while {$index > 0 && [pin_slack $end max ss] < 30} {
+      incr index -1
+      set smaller [lindex $hold_sizes $index]_ASAP7_75t_$vt
+      set kept    [get_property [get_cells $cell] ref_name]
+      replace_cell $cell $smaller
+      set output [get_pins $cell/Y]
+      if {[pin_slack $output min ss] < 30 || [pin_slack $output min ff] < 20} {
+        replace_cell $cell $kept
+        break
+      }
+      incr trimmed
+    }
+    if {[get_property [get_cells $cell] ref_name] ne $master} {
+      set output [get_pins $cell/Y]
+      puts [format "hold trim: %s %s to %s, hold %.2f ps at SS and %.2f at FF, setup %.2f ps at %s" \
+              $cell $master [get_property [get_cells $cell] ref_name] \
+              [pin_slack $output min ss] [pin_slack $output min ff] \
+              [pin_slack $end max ss] [get_full_name $end]]
+    }
+  }
+}
+puts "hold cell steps trimmed: $trimmed"
 
 # A smaller cell leaves a gap of a site or two beside it, filled again.
 filler_placement -prefix trim_fill_ $fill_cells
@@ -116,6 +173,15 @@ global_connect
 check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt
+
+# Worst slacks on the final wires, for the record of the floors above
+read_open_extraction route_final
+foreach corner $platform_corners {
+  report_checks -path_delay max -corner $corner -group_path_count 5 -format end \
+     > $report_dir/slack_$corner.txt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -format end \
+    >> $report_dir/slack_$corner.txt
+}
 
 # ----------------------------------------------------------------------------
 # Save
