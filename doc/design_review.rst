@@ -464,3 +464,107 @@ are given in the following table.
        limits.
      - the top's drop check at the five bump maps
 
+6 Review of the top's hold cell steps (Release 1.2)
+===================================================
+
+The second build of Release 1.2 adds two steps to the top's route stage.
+Ends under 30 ps of hold at SS get a delay cell after the hold repair, and
+after the route the layout is extracted again and the repair's delay cells
+on ends short of setup are made smaller. A reader who had no part in the
+steps was given the Specification (Sections 15 and 16), record IR 01, the
+changed scripts and the development build's logs and sign-off reports. The
+reader looked for timing given back at a corner or mode, a hold check that
+passes in the flow and fails at sign-off or in flat timing, a broken chain
+or fill, and comments that overstate what was done. The findings, their
+fixes and the runs that test them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The ECO start hashes were taken from the development build before
+       the new layouts had a full sign-off, so the released layouts of
+       record Release 03 no longer passed the start check.
+     - serious
+     - The hashes stand for the layouts that ``make signoff`` and ``make
+       release`` then built and signed off, and the release's start check
+       compares them.
+     - record Release 04
+   * - 2
+     - The trim made a cell smaller as long as hold allowed, without
+       looking at the end's setup again. ``hold32065`` on
+       ``pe_ret_valid[0]`` of tile 0 went from HB3xp67 to HB1xp67 and kept
+       64.8 ps of setup against the 30 ps asked, with 20.6 ps of hold at FF
+       left on an input that limits flat timing.
+     - minor
+     - Each step is followed by the end's setup, and the trim stops once
+       the end keeps 30 ps. The cell now ends at HB2xp67 with 26.8 ps of
+       hold at FF.
+     - the route stage's log in top-19-signoff
+   * - 3
+     - The trim kept 20 ps of hold at SS, below the 30 ps that the pads
+       restore at SS, so a later layout could trim an SS path back below
+       Release 1.1's figure.
+     - minor
+     - The trim keeps 30 ps at SS and 20 ps at FF.
+     - top-20-release
+   * - 4
+     - The slack lookup returned a large number where it found no path, so
+       a cell could be trimmed or a pad put in unchecked, and it took the
+       first path without sorting.
+     - minor
+     - The lookup sorts by slack and stops the stage where it finds no
+       path.
+     - every build of the route stage
+   * - 5
+     - The comments gave the SS hold's cause as a gated capture clock, where
+       both flops of the path hang on ``clkbuf_leaf_33_clk`` with no gate.
+       They called the Release 03 top the first layout of Release 1.2, said
+       the repair's new nets were timed on estimates, and said hold was
+       repaired once.
+     - minor
+     - The comments give the cause found (shift paths without logic on one
+       clock leaf), name record Release 03, say that the repair's new nets
+       are not routed when it times them, and drop "once". The extraction
+       script names both users of its SPEF.
+     - reading of the route stage
+   * - 6
+     - Nothing timed the layout after the last route, so the floors could
+       not be seen on the final wires.
+     - minor
+     - The final wires are extracted once more and the stage writes the
+       worst setup and hold at each corner into its reports.
+     - top-19-signoff (router's timer +10.18 ps at FF against sign-off's
+       +10.21 ps)
+   * - 7
+     - Two procedures were each called once.
+     - minor
+     - The steps stand in the route stage itself; only the extraction and
+       the slack lookup, used several times, are procedures.
+     - reading of the route stage
+   * - 8
+     - The change had no record, and the pending list still gave the old
+       setup and SS hold. Flat hold at FF fell by 0.2 ps on
+       ``pe_ret_valid[127]`` without a word.
+     - minor
+     - Record IR 01 (Section 3, Setup behind the top's hold cells) and
+       record Release 04 give the steps and their figures, and the pending
+       list was written again. The 0.2 ps was not traced further, and the
+       record says so.
+     - record IR 01, record Release 04
+
+The reader found the following to hold: the figures in the commit against
+the development build's reports, the fill of the gaps a smaller cell
+leaves, every scan chain whole, the hold cell count by name, the changed
+nets routed with no violation, both sign-off modes covered by the flow's
+timing with ``scan_en`` free, and ports left alone. The flat hold of the
+three trimmed paths, repeatability over thread counts, and DRC, LVS, drop
+and equivalence of the new layout were not checked by the reader; the
+release runs checked the last four.
+

@@ -106,7 +106,7 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of runs tile-26-release and top-18-release, and of the bump
+The figures of runs tile-28-release and top-20-release, and of the bump
 alignment runs of the same ``make release``, are given in the following
 table. The sums are those of the top's ``IR_SUMMARY.txt`` in the hand-off
 that ``make handoff`` built from the release, rail by rail.

@@ -24,8 +24,8 @@ Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-26-release and
-top-18-release (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-28-release and
+top-20-release (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -80,7 +80,7 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-18-release, equal to those of
+as placed in the final layout of run top-20-release, equal to those of
 Release 1.1.
 
 .. list-table::
@@ -127,7 +127,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-26-release, equal to that of Release 1.1.
+from the abstract of run tile-28-release, equal to that of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -293,35 +293,35 @@ following table.
    * - Tile power at the virus
      - 16.81 mW
      - none
-     - tile-26-release
+     - tile-28-release
    * - Top power at the virus, tiles included
      - 149.50 mW
      - none
-     - top-18-release
+     - top-20-release
    * - Tile drop, VDD and VSS
      - 0.169%, 0.185%
      - 0.8%
-     - tile-26-release
+     - tile-28-release
    * - Top drop at the nominal map, VDD and VSS
      - 0.741%, 0.803%
      - 1.6%
-     - top-18-release
+     - top-20-release
    * - Top drop, map moved 12.5 um in y, worse rail
      - 0.819%
      - 1.6%
-     - IR alignment of top-18-release
+     - IR alignment of top-20-release
    * - Top drop, map moved 25 um in y, worse rail
      - 0.843%
      - 1.6%
-     - IR alignment of top-18-release
+     - IR alignment of top-20-release
    * - Top drop, map moved 37.5 um in y, worse rail
      - 0.799%
      - 1.6%
-     - IR alignment of top-18-release
+     - IR alignment of top-20-release
    * - Top drop, map moved 12.5 um in x, worse rail
      - 0.824%
      - 1.6%
-     - IR alignment of top-18-release
+     - IR alignment of top-20-release
    * - Sum at 1.25 times the virus power, VDD and VSS
      - (0.169% + 0.843%) x 1.25 = 1.26%, (0.185% + 0.824%) x 1.25 = 1.26%
      - 3%
@@ -397,41 +397,41 @@ the block's clock pin.
      - 146.7
      - 113.4
      - 96.3
-     - tile-26-release
+     - tile-28-release
    * - tile ``clk``
      - Largest offset of the 3,752 port registers
      - 10.2
      - 8.6
      - 8.4
-     - tile-26-release
+     - tile-28-release
    * - top ``clk``
      - Mean arrival at the top's registers
      - 371.1
      - 294.9
      - 255.4
-     - top-18-release
+     - top-20-release
    * - top ``clk``
      - Largest offset of the 1,397 port registers
      - 17.3
      - 13.5
      - 11.3
-     - top-18-release
+     - top-20-release
    * - top ``reg_clk``
      - Mean arrival at the registers
      - 79.3
      - 60.7
      - 50.7
-     - top-18-release
+     - top-20-release
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
      - 4.2
      - 2.1
      - 0.8
-     - top-18-release
+     - top-20-release
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make release`` of runs tile-26-release and top-18-release (Salvia-SGX
+``make release`` of runs tile-28-release and top-20-release (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -779,7 +779,7 @@ output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
 the final netlists in the scan shift check of the ``make release`` of runs
-tile-26-release and top-18-release, which shifted every chain clean.
+tile-28-release and top-20-release, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -894,15 +894,14 @@ the items given in the following table.
 The timing of the layouts is given in the following table in ps. The flat
 figures come from timing both levels' netlists and the sign-off runs'
 parasitics together in the same ``make release``. The flat hold at FF is
-+4.32 ps, on a PE return input into tile 7 (``pe_ret_valid[127]``). The
++4.12 ps, on a PE return input into tile 7 (``pe_ret_valid[127]``). The
 tile takes a hold budget 10 ps before its mean arrival at its 16
 ``pe_ret_valid`` inputs, since the top reaches the end tiles' clock pins
 last and flat timing counts from an earlier reference (Section 3.2);
 without it the first release runs of Release 1.2 read -4.94 ps there. The
-top's worst setup, +13.7 ps, is on ``pe_ret_valid[15]`` into tile 0,
-behind a delay cell of the top's hold repair; at these inputs of the end
-tiles each picosecond of delay added at the top costs more setup at SS than
-it gives hold at FF.
+top's worst setup, +32.6 ps, is on ``pe_ret_valid[122]`` into tile 7. At
+these inputs of the end tiles each picosecond of delay added at the top
+costs more setup at SS than it gives hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -917,17 +916,17 @@ it gives hold at FF.
      - +64.6
      - +25.2
      - +9.4
-     - tile-26-release
+     - tile-28-release
    * - Top
-     - +13.7
-     - +27.0
-     - +10.1
-     - top-18-release
+     - +32.6
+     - +29.95
+     - +10.2
+     - top-20-release
    * - Flat, both levels
-     - +28.61
-     - +19.34
-     - +4.32
-     - flat timing of tile-26-release and top-18-release
+     - +47.45
+     - +23.85
+     - +4.12
+     - flat timing of tile-28-release and top-20-release
 
 The cell counts are given in the following table.
 
@@ -942,19 +941,19 @@ The cell counts are given in the following table.
    * - Cells after synthesis
      - 30,730
      - 14,897
-     - tile-26-release, top-18-release
+     - tile-28-release, top-20-release
    * - Placed cells
      - 35,340
-     - 36,943
-     - tile-26-release, top-18-release
+     - 36,956
+     - tile-28-release, top-20-release
    * - Hold delay cells
      - 1,483
-     - 2,448
-     - tile-26-release, top-18-release
+     - 2,461
+     - tile-28-release, top-20-release
    * - SLVT share
      - 1.69%
-     - 3.42%
-     - level figures of tile-26-release and top-18-release
+     - 3.41%
+     - level figures of tile-28-release and top-20-release
 
 Placed cells leave out taps, fill and decap, and at the top the tile
 instances. The hold delay cells are those that the hold repair added. The

@@ -891,7 +891,7 @@ trial synthesis decides the outline.
 
 The plan estimated 28,000 cells for the tile and 16,000 for the top's own
 logic, about 240,000 placed cells in all. The layouts of Release 1.2 (record
-Release 03) hold the cells in the following table, counted by ``make census``
+Release 04) hold the cells in the following table, counted by ``make census``
 on each level's final database, without fill and decap.
 
 .. list-table::
@@ -932,20 +932,20 @@ on each level's final database, without fill and decap.
      - 1,221
    * - Hold delay cells
      - 1,483
-     - 2,448
-     - 14,312
+     - 2,461
+     - 14,325
    * - Repair buffers and rebuilt logic
      - 1,882
      - 11,320
      - 26,376
    * - Placed cells
      - 36,564
-     - 41,470
-     - 333,982
+     - 41,483
+     - 333,995
    * - Placed cells without taps
      - 35,340
-     - 36,943
-     - 319,663
+     - 36,956
+     - 319,676
    * - Cells from synthesis
      - 30,730
      - 14,905
@@ -965,7 +965,7 @@ the 7,680 buffers of the port strip, one for each PE pin of the tiles, and
 1,173 more at its own ports. Its rows span 1,074 um, and their taps are
 4,527 cells. The broadcast, the merge tree and the activation bus run up to
 490 um along the spine, and repair buffers them with about 11,300 cells,
-which is most of the difference. Hold repair adds 2,448 delay cells, almost
+which is most of the difference. The hold steps add 2,461 delay cells, almost
 all on the stream and PE return inputs, whose paths start at the mean clock
 arrival. The PE return buffers of the strip are themselves delay cells, so
 those paths need no second cell.

@@ -80,6 +80,10 @@ tile-25-signoff         2026-12-23  acf8f9b      tile    sign-off     +64.6   0 
 top-17-signoff          2026-12-23  acf8f9b      top     sign-off     +13.7   0       +10.1  -            0     4,614   36,951
 tile-26-release         2026-12-23  7c859d0      tile    release      +64.6   0       +9.4   -            0     5,829   35,340
 top-18-release          2026-12-23  7c859d0      top     release      +13.7   0       +10.1  -            0     4,614   36,951
+tile-27-signoff         2026-12-24  f48ede1      tile    sign-off     +64.6   0       +9.4   -            0     5,829   35,340
+top-19-signoff          2026-12-24  f48ede1      top     sign-off     +32.6   0       +10.2  -            0     4,615   36,956
+tile-28-release         2026-12-24  7351bf4      tile    release      +64.6   0       +9.4   -            0     5,829   35,340
+top-20-release          2026-12-24  7351bf4      top     release      +32.6   0       +10.2  -            0     4,615   36,956
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -90,9 +94,11 @@ in ``1547a02 + t`` the grid and hold repair changes of the top-03 record,
 which were built in a side folder. Runs
 tile-24-signoff and top-16-signoff are trial t5 of record IR 01, whose top
 failed the scan checks and was withdrawn; runs tile-25-signoff to
-top-18-release build t5 again with the chain trace mended, and are Release
-1.2 (record Release 03). The trial
-runs of record IR 01 (e0 to e5, b1 to b10 and t1 to t5) stand in that
+top-18-release build t5 again with the chain trace mended, and are the
+first build of Release 1.2 (record Release 03). Runs tile-27-signoff to
+top-20-release add the top's SS pads and the trim of its delay cells, and
+are Release 1.2 (record Release 04). The trial
+runs of record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, g1 and g2) stand in that
 record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought
 to 0 on every layer.

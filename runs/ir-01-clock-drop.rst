@@ -100,6 +100,11 @@ Top:
   SPEF and 2.73 ps with sign-off's, which is sign-off's own figure. The
   sign-off extraction put the capture clock 12.6 ps and the launch clock
   7.3 ps later, along the trunk wires.
+* After the hold repair, each end under 30 ps of hold at SS gets one delay
+  cell, and after the route the layout is extracted again and the repair's
+  delay cells on ends under 30 ps of setup are made smaller, keeping 30 ps
+  of hold at SS and 20 ps at FF (``flow/sgx_top/route.tcl``; Section 3,
+  Setup behind the top's hold cells).
 
 Tile:
 
@@ -353,12 +358,124 @@ whole. With t5 the tile's view asks 138 ps of setup and 33 ps of hold at
 SS there, against 104 and 64 ps in the release's, so the tile's own hold
 repair moved the window of that input by some 30 ps. The hold repair keeps
 30 ps of setup on the open extractor's parasitics of the first detailed
-route; the path lost the rest once the new cell was routed. This was not
-mended: a change to the top's hold repair would have asked another full
-sign-off and release, which did not fit. These layouts are Release 1.2:
-``make signoff`` at acf8f9b and ``make release`` at 7c859d0 (runs
-tile-25-signoff to top-18-release) signed both levels off with flat timing
-passing, and record Release 03 gives their figures.
+route; the path lost the rest once the new cell was routed. These layouts
+were the first release of 1.2: ``make signoff`` at acf8f9b and ``make
+release`` at 7c859d0 (runs tile-25-signoff to top-18-release) signed both
+levels off with flat timing passing, and record Release 03 gives their
+figures. The next subsection mends the top's setup.
+
+Setup behind the top's hold cells
+---------------------------------
+
+On the Release 03 top, with the sign-off run's parasitics, the setup path
+at ``pe_ret_valid[15]`` into tile 0 ran through the port's HB1xp67
+(27.6 ps at SS) and the repair's ``hold32074``, an HB2xp67 of 44.1 ps at
+SS and 19.2 ps at FF. The path kept +29.1 ps of hold at FF and +108.4 ps
+at SS, so a smaller cell would have met both. The hold repair keeps 30 ps
+of setup, but its new cells' nets are not routed when it times them, and
+once routed the path kept +11.8 ps at the router's timer on the same
+parasitics (+13.7 ps at sign-off). The next four ends, up to +31.7 ps, were PE inputs behind
+such cells too.
+
+The route stage now extracts the routed layout once more with the open
+extractor. On each end under 30 ps of setup at SS, each cell of the repair
+on its worst path is made one size smaller at a time (HB4xp67 down to
+HB1xp67), until the end keeps 30 ps or a path through the cell would fall
+under 30 ps of hold at SS or 20 ps at FF. The FF floor is the repair's
+margin of 10 ps and the 4.4 to 7.1 ps by which flat timing reads the PE
+inputs worse than the top does (see below). A smaller cell keeps its
+place, fill closes the gap, and the changed nets are routed again. Three
+cells were trimmed, as the stage's log gives them in the following table
+(slacks in ps on the stage's own extraction).
+
+==============  ====================================  =======  =======  =========  =========
+Cell            End                                   From     To       Hold FF    Setup SS
+==============  ====================================  =======  =======  =========  =========
+``hold32074``   ``g_tile[0]`` ``pe_ret_valid[15]``    HB2xp67  HB1xp67  20.01      33.07
+``hold32038``   ``g_tile[3]`` ``pe_dst_ready[14]``    HB3xp67  HB2xp67  24.51      46.56
+``hold32065``   ``g_tile[0]`` ``pe_ret_valid[0]``     HB3xp67  HB2xp67  26.81      46.97
+==============  ====================================  =======  =======  =========  =========
+
+The top's worst hold at SS, 27.0 ps against Release 1.1's 27.9 ps, was a
+shift path with no logic between two flops on one clock leaf
+(``g_input[1].g_pair.offset`` into ``g_input[0].count[0]`` of merge node 3,
+both on ``clkbuf_leaf_33_clk``). The hold repair's margin binds at FF, and
+such paths keep about 27 ps at SS. After the hold repair, the route stage
+now puts one HB1xp67 ahead of each end under 30 ps of hold at SS whose
+setup keeps 60 ps. Thirteen ends got one: nine scan inputs, the
+activation register ``west_data[210]`` and three data registers of the
+register port.
+
+On this machine's build at f48ede1, the sign-off command's slack item and
+flat timing on its parasitics gave the following against the Release 03
+layouts.
+
+=====================================  ================  ================
+Figure                                 Release 03        f48ede1
+=====================================  ================  ================
+Top setup SS                           +13.7 ps          +32.6 ps
+Top hold SS, FF                        +27.0, +10.06 ps  +29.95, +10.21 ps
+Flat setup SS, hold FF                 +28.61, +4.32 ps  +47.45, +4.12 ps
+Top hold delay cells                   2,448             2,461
+=====================================  ================  ================
+
+The release runs of record Release 04 gave the same figures.
+
+The top's setup is then set by ``pe_ret_valid[122]`` into tile 7, whose
+end kept 30.7 ps on the stage's extraction, above the trim's 30 ps. Flat hold at FF fell by 0.2 ps on ``pe_ret_valid[127]``
+into tile 7, whose cells did not change. Its wires were routed again with
+their neighbours' in the second pass, and the difference was not traced
+further. On the final wires the router's timer read the top's hold at FF as
++10.18 ps on the open extractor's SPEF, against sign-off's +10.21 ps, so
+the extraction gap on the clock nets that the top's hold goal names is
+closed in the flow.
+
+Run n1 tried the top's latency once more. The 149 clock nets to which the
+tree builder gave double spacing also got double width on M4 to M7, to
+lower the resistance of the 500 um trunk to the end tiles. The top's mean
+latency at SS rose from 372.6 to 393.5 ps, and the tile pins were reached
+at 226 to 252 ps against 212 to 238 ps. On the flow's parasitics the
+stages of the trunk to tile 7 drove 15 to 19% more load (18.3 against
+15.4 fF after the first branch, 36.1 against 30.7 fF after the third), and
+no wire delay along it fell, so on these layers the wider wires' capacitance
+outweighed their lower resistance. The run was not kept.
+
+Flat hold at FF stays under Release 1.1's +10.05 ps. On the f48ede1 build,
+flat timing at FF on the sign-off parasitics read 1,151 input ports under
+10.05 ps (484 ``pe_ret_psum``, 465 ``pe_ret_coord``, 91 ``stream_coord``,
+45 ``stream_value``, 41 ``pe_dst_ready``, 16 ``pe_ret_valid``, 8
+``stream_valid`` and ``gather_ready``). Timed through the tile's views the
+top read each of these 4.4 to 7.1 ps better (5.45 ps on the mean), which is
+the budgets' reference and the views' parasitics of the Flat timing at FF
+subsection. For all but one of them (``pe_ret_valid[127]``) the top's setup
+would keep 30 ps with the delay that closes the gap, but 613 have no cell
+of the hold repair on their path, and each would need one. The goal leaves 376 cells under the 14,701 of
+Release 1.1, so the figure cannot be met by adding a delay cell to each.
+
+Two trials followed on the f48ede1 build, neither kept:
+
+- g1 grew the delay cells already on these paths instead, the PE ports'
+  own HB1xp67 among them, one size at a time (BUFx2 up to HB4xp67) until
+  each end kept 18 ps of hold at FF at the top (the repair's 10 ps, the gap
+  of 7.1 ps and 1 ps for the routes to come), while every path through the
+  cell kept 26 ps of setup at SS. An end with no such cell got one HB1xp67.
+  It grew 2,079 cells and added 57. Every input port then read at least
+  +10.44 ps in flat timing at FF, and flat hold rose to +9.38 ps, now on a
+  shift path inside every tile (``u_route.g_route[7].coord_register[1]``
+  into ``u_port_out.g_port[9].g_entry[0].value[3]``), which is the tile's
+  own hold at FF of +9.4 ps. The top's setup fell to +27.7 ps, its hold
+  stayed at +10.21 ps at FF and +29.95 ps at SS.
+- g2 added to g1 the tile's hold repair timed on the open extractor's
+  SPEF, as the top's is, to lift the tile's own hold. The tile read setup
+  +77.3 ps and hold at FF +9.58 ps at sign-off, three ends under 10.05 ps.
+  Its timing views changed, the top's tree came out different (mean latency
+  390.2 ps against 372.6 ps) and the top's hold repair put in 3,297 cells,
+  so the design held 15,849 delay cells against the 14,701 of the goal.
+
+g1 met no figure that f48ede1 misses and took 4.9 ps of the top's setup,
+and g2 broke the cell count and the top's latency, so the release is built
+without them. Flat hold at FF is limited by the inputs' 4.4 to 7.1 ps gap
+at the top, and behind it by the tile's own hold at FF.
 
 4 Not Checked
 =============

@@ -37,7 +37,8 @@ Before these, ``make signoff`` at 2ba2d28 and fab2ed0 and ``make release``
 at d21358e (runs tile-21-signoff to top-15-release) built the layouts
 without the valid inputs' hold budget. Both levels signed off, and the
 release ended in FAIL on flat timing (hold -4.94 ps at FF). Their figures
-stand in the last column but one of Section 3.
+stand in the last column but one of Section 3. Record Release 04 gives
+the second build of Release 1.2, whose top replaced this one.
 
 2 Verdicts
 ==========
