@@ -184,6 +184,8 @@ b6     strap pairs, plain cuts, clock cells over   0.169  0.184  +0.002/+0.015  
 b8     b6, repair keeps 55 and 75 ps of setup      0.169  0.184  +0.002/+0.015   85.4         24.3/8.1     1,441    16.83
 b9     b8, the tree's sink clusters of 12          0.165  0.149  +0.012/0.000    90.9 flow    7.5 flow     1,405    17.19
 b10    b8 with pairs of 0.120 um straps            -      -      -               64.2 flow    10.1 flow    1,512    -
+v1     Release 04 tile, clock cells a quarter of   0.193  0.170  0.000/+0.014    66.5         25.1/8.5     -        16.80
+       the way from the VSS strap to the VDD one
 =====  ==========================================  =====  =====  ==============  ===========  ===========  =======  ======
 
 The pairs and the moves cleared the tile's drop from 0.30% to 0.18% (b6).
@@ -196,6 +198,18 @@ were withdrawn, so the release's tile is b6's flow, rebuilt by ``make
 signoff``. The outline and pins of b1, b4 to b6 and b10 were compared with
 the Release 1.1 DEF and found equal; b2 and b3 moved the VDD pins on M6 and
 were dropped.
+
+Run v1, after Release 04, tried the VSS gap once more. The drop report puts
+each cell's current into its rail at the cell's middle, and
+``clkbuf_leaf_53_clk`` stood 0.147 um from its VSS stack, so v1 moved each
+clock cell to a quarter of the way from the VSS strap to the VDD one (0.093
+um from the VSS stack for that buffer, on the site grid). Its VSS drop fell
+from 0.1847% to 0.1701%, but the flop beside it fell with it, and the gap
+stayed at 0.014 pp: the buffer stands about 0.1 mV above its neighbours
+wherever it sits along the pair. The worst VDD point rose to 0.193%, a tie
+between ``clkbuf_leaf_31_clk`` and a logic cell, and the tile's hold at FF
+fell to +8.5 ps. v1 was not kept. The figures are the tile's own sign-off
+``--only slack,power,ir`` run on this machine's build.
 
 The top was then run on the Release 1.2 tile, whose views changed the
 tile pins' timing, on 14 threads. Run t1 is the tile with 55 ps of setup
