@@ -98,7 +98,8 @@ top-18-release build t5 again with the chain trace mended, and are the
 first build of Release 1.2 (record Release 03). Runs tile-27-signoff to
 top-20-release add the top's SS pads and the trim of its delay cells, and
 are Release 1.2 (record Release 04). The trial
-runs of record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, g1, g2 and v1) stand in that
+runs of record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, n2, g1, g2, s1
+and v1) stand in that
 record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought
 to 0 on every layer.

@@ -454,6 +454,19 @@ stages of the trunk to tile 7 drove 15 to 19% more load (18.3 against
 no wire delay along it fell, so on these layers the wider wires' capacitance
 outweighed their lower resistance. The run was not kept.
 
+Run n2, after Release 04, built the top's tree of BUFx24 and BUFx16f alone,
+without BUFx12f, for stronger repeaters on that trunk. The tile pins were
+reached at 232 to 259 ps, the mean latency of the top's registers rose to
+391.7 ps, their spread fell to 37.2 ps (371.5 to 408.7 ps, against 38.4 ps
+at Release 1.1), and the hold repair put in 2,986 cells at the top against
+2,461, which takes the design to 14,850 against the goal's 14,701. It was
+not kept. Run s1 bounded the tile's tree at 25 ps of skew in place of 30.
+The tree builder reported the same tree (20.8 ps of skew, with 18.9 ps
+reserved for routing) and the tile's final DEF came out byte-equal, so
+the bound binds only at 20 ps, which costs a branch level and about 17 ps
+of insertion (``flow/sgx_tile/cts.tcl``). Both figures are ``make census``
+on this machine's builds.
+
 Flat hold at FF stays under Release 1.1's +10.05 ps. On the f48ede1 build,
 flat timing at FF on the sign-off parasitics read 1,151 input ports under
 10.05 ps (484 ``pe_ret_psum``, 465 ``pe_ret_coord``, 91 ``stream_coord``,
