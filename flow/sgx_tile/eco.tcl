@@ -334,7 +334,7 @@ place_and_route edit $touched
 # ----------------------------------------------------------------------------
 # Synthesis sized the new cones without wires. Repair may size, buffer and
 # pad only the new cells and nets, so every start cell is held for it, and
-# the margins are those of the routing stage.
+# the margins and the two hold passes are those of the routing stage.
 foreach inst [$block getInsts] {
   if {[dict exists $start_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     $inst setDoNotTouch 1
@@ -342,6 +342,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin 60
+repair_timing -hold -hold_margin 10 -setup_margin 80 {*}$hold_repair_options
 repair_timing -hold -hold_margin 10 -setup_margin 60 {*}$hold_repair_options
 repair_design
 

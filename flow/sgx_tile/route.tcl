@@ -47,6 +47,15 @@ detailed_route -output_drc $build_dir/reports/route/drc_first.rpt
 # 10 ps are kept in hand, since flat timing at the top reads hold inside a
 # block 4 to 6 ps worse than the block alone. Setup keeps 60 ps: without
 # that bound the delay cells on the broadcast valid inputs took it to 32.
+#
+# The repair pads an end at the first point of its path where setup allows.
+# For an input that point is the port itself, ahead of every path of the
+# port: on the tile of record Release 04, the HB2xp67 put before
+# pe_ret_valid[15]'s input buffer (38.6 ps at SS) for the hold of its write
+# pointer also delayed its counter, and set the tile's setup at +64.6 ps.
+# A first pass keeps 80 ps of setup, so that such a pad is refused and the
+# end is padded further down its own branch; a second pass keeps 60 ps and
+# pads what is left.
 # The port budgets are read again behind the extracted clock tree, which
 # moves their reference register.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -61,6 +70,7 @@ foreach corner $platform_corners {
 
 remove_fillers
 global_route -start_incremental
+repair_timing -hold -hold_margin 10 -setup_margin 80 {*}$hold_repair_options
 repair_timing -hold -hold_margin 10 -setup_margin 60 {*}$hold_repair_options
 repair_design
 detailed_placement
