@@ -63,6 +63,61 @@ write_spef $build_dir/route_repair.spef
 foreach corner $platform_corners {
   read_spef -corner $corner $build_dir/route_repair.spef
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates at the late end of the tree
+# ----------------------------------------------------------------------------
+# The tree builder balanced the tree to 20.8 ps by its own estimate. On the
+# extracted wires of record Release 04 the tile's registers arrived between
+# 141.9 and 165.7 ps at SS, without derates: the last 4 ps were the beat
+# buffer's valid bits alone, behind small LVT gates (ICGx2, ICGx3) on a leaf
+# with 58 ps of slew. Each gate whose latest register arrives more than
+# 20 ps after the tile's earliest one takes the SLVT cell of its size, which
+# has the same footprint, so that placement and wires stay as they are. The
+# hold repair below then times the new gates.
+proc late_gate_swaps {limit} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+  set arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set swaps 0
+  set timed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+_ASAP7_75t)_[LR]$} $master -> stem]} {
+      continue
+    }
+    set latest $earliest
+    set sinks  0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      # The database escapes brackets in names; the timer does not.
+      set name [string map [list "\\" ""] [$iterm getName]]
+      if {[dict exists $arrivals $name]} {
+        set latest [expr {max($latest, [dict get $arrivals $name])}]
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      incr timed
+    }
+    set faster [[ord::get_db] findMaster ${stem}_SL]
+    if {$latest - $earliest > $limit && $faster ne "NULL"} {
+      puts [format "late gate %s %s to %s, latest register %.1f ps after the earliest" \
+              [$inst getName] $master ${stem}_SL [expr {$latest - $earliest}]]
+      $inst swapMaster $faster
+      incr swaps
+    }
+  }
+  if {$timed == 0} {
+    error "late gate swaps: no gate timed"
+  }
+  return $swaps
+}
+puts "late gates swapped: [late_gate_swaps 20.0]"
+
 read_flow_constraints
 foreach corner $platform_corners {
   read_spef -corner $corner $build_dir/route_repair.spef
