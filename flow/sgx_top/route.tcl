@@ -70,6 +70,65 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 # 76 ps on gather_ready otherwise took setup from 25 to 9 ps.
 read_open_extraction route_repair
 global_route -start_incremental
+
+# The tree reaches the end tiles' clock pins last, since they lie some
+# 470 um from its root: on the top of record Release 04, at SS without
+# derates, tile 7 at 249.9 ps and tile 0 at 239.6 ps, against 217.0 to
+# 227.6 ps for the others. Behind their strip delay cells alone, 1,074 PE
+# return inputs missed the margin at FF, 1,047 of them on tiles 0 and 7,
+# and 1,148 of the repair's 2,461 cells stood first on PE input paths.
+# Each strip delay cell whose paths keep less than the margin at FF is
+# therefore first given the smallest larger size that meets it while every
+# path through the cell keeps the 30 ps of setup that the repair keeps;
+# where no size does, the cell stays as it was and the repair pads the
+# path. A grown cell is let go from its fixed place, and the legalization
+# below places it as the repair's cells.
+set strip_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set block       [ord::get_db_block]
+set strip_grown 0
+set strip_left  0
+foreach tile [$block getInsts] {
+  if {![[$tile getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isInputSignal] || ![string match pe_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set cell   [$driver getName]
+    if {![regexp {^(HB\dxp67)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} {
+      continue
+    }
+    set output [get_pins [get_full_name [get_cells $cell]]/Y]
+    if {[pin_slack $output min ff] >= 10} {
+      continue
+    }
+    set kept  [[$driver getMaster] getName]
+    set found 0
+    $driver setDoNotTouch 0
+    foreach larger [lrange $strip_sizes [expr {[lsearch $strip_sizes $size] + 1}] end] {
+      replace_cell [get_cells $cell] ${larger}_ASAP7_75t_$vt
+      if {[pin_slack $output max ss] < 30} {
+        break
+      }
+      if {[pin_slack $output min ff] >= 10} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      $driver setPlacementStatus PLACED
+      incr strip_grown
+    } else {
+      replace_cell [get_cells $cell] $kept
+      incr strip_left
+    }
+    $driver setDoNotTouch 1
+  }
+}
+puts "strip delay cells grown: $strip_grown, left to the repair: $strip_left"
+
 repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 
 # At SS the FF margin leaves the shift paths without logic, between flops
