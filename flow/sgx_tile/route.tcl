@@ -48,14 +48,10 @@ detailed_route -output_drc $build_dir/reports/route/drc_first.rpt
 # block 4 to 6 ps worse than the block alone. Setup keeps 60 ps: without
 # that bound the delay cells on the broadcast valid inputs took it to 32.
 #
-# The repair pads an end at the first point of its path where setup allows.
-# For an input that point is the port itself, ahead of every path of the
-# port: on the tile of record Release 04, the HB2xp67 put before
-# pe_ret_valid[15]'s input buffer (38.6 ps at SS) for the hold of its write
-# pointer also delayed its counter, and set the tile's setup at +64.6 ps.
-# A first pass keeps 80 ps of setup, so that such a pad is refused and the
-# end is padded further down its own branch; a second pass keeps 60 ps and
-# pads what is left.
+# The repair pads an end at the first point of its path where setup allows,
+# which for an input is the port, ahead of all its paths. A first pass
+# keeps 80 ps of setup, so that such a pad is refused and the end is padded
+# on its own branch; the second pass keeps 60 ps and pads the rest.
 # The port budgets are read again behind the extracted clock tree, which
 # moves their reference register.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -67,56 +63,49 @@ foreach corner $platform_corners {
 # ----------------------------------------------------------------------------
 # Clock gates at the late end of the tree
 # ----------------------------------------------------------------------------
-# The tree builder balanced the tree to 20.8 ps by its own estimate. On the
-# extracted wires of record Release 04 the tile's registers arrived between
-# 141.9 and 165.7 ps at SS, without derates: the last 4 ps were the beat
-# buffer's valid bits alone, behind small LVT gates (ICGx2, ICGx3) on a leaf
-# with 58 ps of slew. Each gate whose latest register arrives more than
-# 20 ps after the tile's earliest one takes the SLVT cell of its size, which
-# has the same footprint, so that placement and wires stay as they are. The
-# hold repair below then times the new gates.
-proc late_gate_swaps {limit} {
-  set_timing_derate -early 1.0
-  set_timing_derate -late  1.0
-  set arrivals [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
-  }
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
-  set swaps 0
-  set timed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(ICG\w+_ASAP7_75t)_[LR]$} $master -> stem]} {
-      continue
-    }
-    set latest $earliest
-    set sinks  0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-      # The database escapes brackets in names; the timer does not.
-      set name [string map [list "\\" ""] [$iterm getName]]
-      if {[dict exists $arrivals $name]} {
-        set latest [expr {max($latest, [dict get $arrivals $name])}]
-        incr sinks
-      }
-    }
-    if {$sinks > 0} {
-      incr timed
-    }
-    set faster [[ord::get_db] findMaster ${stem}_SL]
-    if {$latest - $earliest > $limit && $faster ne "NULL"} {
-      puts [format "late gate %s %s to %s, latest register %.1f ps after the earliest" \
-              [$inst getName] $master ${stem}_SL [expr {$latest - $earliest}]]
-      $inst swapMaster $faster
-      incr swaps
-    }
-  }
-  if {$timed == 0} {
-    error "late gate swaps: no gate timed"
-  }
-  return $swaps
+# A few small LVT gates behind slow leaves arrive several ps after the rest
+# of the tree on extracted wires. Each gate whose latest register comes more
+# than 20 ps after the tile's earliest one at SS takes the SLVT cell of its
+# size, which has the same footprint, so placement and wires stay.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+set arrivals [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
-puts "late gates swapped: [late_gate_swaps 20.0]"
+set earliest    [tcl::mathfunc::min {*}[dict values $arrivals]]
+set gates_timed 0
+set gates_swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICG\w+_ASAP7_75t)_[LR]$} $master -> stem]} {
+    continue
+  }
+  # The database escapes brackets in names, the timer does not
+  set latest $earliest
+  set sinks  0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set name [string map [list "\\" ""] [$iterm getName]]
+    if {[dict exists $arrivals $name]} {
+      set latest [expr {max($latest, [dict get $arrivals $name])}]
+      incr sinks
+    }
+  }
+  if {$sinks > 0} {
+    incr gates_timed
+  }
+  set faster [[ord::get_db] findMaster ${stem}_SL]
+  if {$latest - $earliest > 20.0 && $faster ne "NULL"} {
+    puts [format "late gate %s %s to %s, latest register %.1f ps after the earliest" \
+            [$inst getName] $master ${stem}_SL [expr {$latest - $earliest}]]
+    $inst swapMaster $faster
+    incr gates_swapped
+  }
+}
+if {$gates_timed == 0} {
+  error "late clock gates: no gate reaches a register"
+}
+puts "late gates swapped: $gates_swapped"
 
 read_flow_constraints
 foreach corner $platform_corners {

@@ -71,18 +71,12 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 read_open_extraction route_repair
 global_route -start_incremental
 
-# The tree reaches the end tiles' clock pins last, since they lie some
-# 470 um from its root: on the top of record Release 04, at SS without
-# derates, tile 7 at 249.9 ps and tile 0 at 239.6 ps, against 217.0 to
-# 227.6 ps for the others. Behind their strip delay cells alone, 1,074 PE
-# return inputs missed the margin at FF, 1,047 of them on tiles 0 and 7,
-# and 1,148 of the repair's 2,461 cells stood first on PE input paths.
-# Each strip delay cell whose paths keep less than the margin at FF is
-# therefore first given the smallest larger size that meets it while every
-# path through the cell keeps the 30 ps of setup that the repair keeps;
-# where no size does, the cell stays as it was and the repair pads the
-# path. A grown cell is let go from its fixed place, and the legalization
-# below places it as the repair's cells.
+# Strip delay cells of the PE inputs, grown first. The end tiles lie some
+# 470 um from the tree's root and are clocked up to 33 ps after the others,
+# so nearly every PE input there misses the margin behind its strip cell.
+# The smallest larger size that meets it with the repair's 30 ps of setup
+# spares a second cell; where none does, the repair pads the path. A grown
+# cell leaves its fixed place and is legalized with the repair's cells.
 set strip_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set block       [ord::get_db_block]
 set strip_grown 0
