@@ -41,19 +41,13 @@ detailed_route -output_drc $build_dir/reports/route/drc_first.rpt
 # ----------------------------------------------------------------------------
 # Hold repair on extracted wires
 # ----------------------------------------------------------------------------
-# Hold is repaired once, on the extracted wires, at both corners, and the
+# Hold is repaired on the extracted wires, at both corners, and the
 # touched nets are routed again. Placement and global-route wires read hold
 # 7 to 30 ps worse at FF, and repairs on them padded most ports twice over.
 # 10 ps are kept in hand, since flat timing at the top reads hold inside a
-# block 4 to 6 ps worse than the block alone. Setup keeps 60 ps: without
-# that bound the delay cells on the broadcast valid inputs took it to 32.
-#
-# The repair pads an end at the first point of its path where setup allows,
-# which for an input is the port, ahead of all its paths. A first pass
-# keeps 80 ps of setup, so that such a pad is refused and the end is padded
-# on its own branch; the second pass keeps 60 ps and pads the rest.
-# The port budgets are read again behind the extracted clock tree, which
-# moves their reference register.
+# block 4 to 6 ps worse than the block alone. The port budgets are read
+# again behind the extracted clock tree, which moves their reference
+# register.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/route_repair.spef
 foreach corner $platform_corners {
@@ -66,34 +60,50 @@ foreach corner $platform_corners {
 # A few small LVT gates behind slow leaves arrive several ps after the rest
 # of the tree on extracted wires. Each gate whose latest register comes more
 # than 20 ps after the tile's earliest one at SS takes the SLVT cell of its
-# size, which has the same footprint, so placement and wires stay.
+# size, which has the same footprint, so placement and wires stay. The
+# bound leaves 2.6 ps of the tile's 22.6 ps skew goal to the hold repair's
+# reroute.
 set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set arrivals [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
-set earliest    [tcl::mathfunc::min {*}[dict values $arrivals]]
-set gates_timed 0
+set earliest      [tcl::mathfunc::min {*}[dict values $arrivals]]
+set gates_blind   0
 set gates_swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(ICG\w+_ASAP7_75t)_[LR]$} $master -> stem]} {
     continue
   }
-  # The database escapes brackets in names, the timer does not
+
+  # Registers behind the gate, through the tree's buffers. The database
+  # escapes brackets in names, the timer does not.
   set latest $earliest
   set sinks  0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    set name [string map [list "\\" ""] [$iterm getName]]
-    if {[dict exists $arrivals $name]} {
-      set latest [expr {max($latest, [dict get $arrivals $name])}]
-      incr sinks
+  set nets   [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name [string map [list "\\" ""] [$iterm getName]]
+      if {[dict exists $arrivals $name]} {
+        set latest [expr {max($latest, [dict get $arrivals $name])}]
+        incr sinks
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
   }
-  if {$sinks > 0} {
-    incr gates_timed
+  if {$sinks == 0} {
+    puts "late gate check: [$inst getName] reaches no register"
+    incr gates_blind
+    continue
   }
+
   set faster [[ord::get_db] findMaster ${stem}_SL]
   if {$latest - $earliest > 20.0 && $faster ne "NULL"} {
     puts [format "late gate %s %s to %s, latest register %.1f ps after the earliest" \
@@ -102,8 +112,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr gates_swapped
   }
 }
-if {$gates_timed == 0} {
-  error "late clock gates: no gate reaches a register"
+if {$gates_blind > 0} {
+  error "late clock gates: $gates_blind gates reach no register"
 }
 puts "late gates swapped: $gates_swapped"
 
@@ -112,6 +122,11 @@ foreach corner $platform_corners {
   read_spef -corner $corner $build_dir/route_repair.spef
 }
 
+# The repair pads an end at the first point of its path where setup allows,
+# which for an input is the port, ahead of all its paths. A first pass
+# keeps 80 ps of setup (the 75.7 ps of Release 1.1 and some for the
+# reroute), so such a pad is refused and the end is padded on its own
+# branch. The second pass keeps 60 ps for any end that the first left.
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -setup_margin 80 {*}$hold_repair_options

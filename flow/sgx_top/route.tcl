@@ -71,57 +71,93 @@ detailed_route -output_drc $report_dir/drc_first.rpt
 read_open_extraction route_repair
 global_route -start_incremental
 
-# Strip delay cells of the PE inputs, grown first. The end tiles lie some
-# 470 um from the tree's root and are clocked up to 33 ps after the others,
-# so nearly every PE input there misses the margin behind its strip cell.
-# The smallest larger size that meets it with the repair's 30 ps of setup
-# spares a second cell; where none does, the repair pads the path. A grown
-# cell leaves its fixed place and is legalized with the repair's cells.
-set strip_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set block       [ord::get_db_block]
-set strip_grown 0
-set strip_left  0
-foreach tile [$block getInsts] {
+# ----------------------------------------------------------------------------
+# Strip cells grown ahead of the repair
+# ----------------------------------------------------------------------------
+# The tree reaches some tiles' clock pins 20 to 30 ps after the others (on
+# Release 04 the end tiles, 470 um from its root), and nearly every PE input
+# of such a tile misses the margin behind its strip cell, while an early
+# tile's outputs keep the least hold. Flat timing also reads these paths
+# 4.4 to 7.1 ps worse than the top. Each strip cell on a PE path whose hold
+# at FF is under 18 ps grows one size at a time while every path through it
+# keeps the repair's 30 ps of setup. It keeps its new size if that leaves
+# 12 ps, which covers the reroute, and is restored otherwise, where the
+# repair pads the path as before.
+proc strip_cell {iterm} {
+  set net  [$iterm getNet]
+  set cell NULL
+  while {$net ne "NULL"} {
+    if {[$iterm isInputSignal]} {
+      set next [$net getFirstOutput]
+    } else {
+      set next NULL
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ne [$iterm getInst]} {
+          set next $load
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    set cell [$next getInst]
+    if {![string match hold* [$cell getName]]} {
+      break
+    }
+    set net [[$cell findITerm [expr {[$iterm isInputSignal] ? "A" : "Y"}]] getNet]
+  }
+  if {$cell eq "NULL" || [$cell getPlacementStatus] ne "FIRM"} {
+    error "strip cells: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has none"
+  }
+  return $cell
+}
+
+set strip_sizes  {BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set strip_cells  {}
+set strip_grown  {}
+set strip_left   0
+foreach tile [[ord::get_db_block] getInsts] {
   if {![[$tile getMaster] isBlock]} {
     continue
   }
   foreach iterm [$tile getITerms] {
-    if {![$iterm isInputSignal] || ![string match pe_* [[$iterm getMTerm] getName]]} {
-      continue
+    if {[string match pe_* [[$iterm getMTerm] getName]]} {
+      lappend strip_cells [strip_cell $iterm]
     }
-    set driver [[[$iterm getNet] getFirstOutput] getInst]
-    set cell   [$driver getName]
-    if {![regexp {^(HB\dxp67)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} {
-      continue
-    }
-    set output [get_pins [get_full_name [get_cells $cell]]/Y]
-    if {[pin_slack $output min ff] >= 10} {
-      continue
-    }
-    set kept  [[$driver getMaster] getName]
-    set found 0
-    $driver setDoNotTouch 0
-    foreach larger [lrange $strip_sizes [expr {[lsearch $strip_sizes $size] + 1}] end] {
-      replace_cell [get_cells $cell] ${larger}_ASAP7_75t_$vt
-      if {[pin_slack $output max ss] < 30} {
-        break
-      }
-      if {[pin_slack $output min ff] >= 10} {
-        set found 1
-        break
-      }
-    }
-    if {$found} {
-      $driver setPlacementStatus PLACED
-      incr strip_grown
-    } else {
-      replace_cell [get_cells $cell] $kept
-      incr strip_left
-    }
-    $driver setDoNotTouch 1
   }
 }
-puts "strip delay cells grown: $strip_grown, left to the repair: $strip_left"
+foreach cell $strip_cells {
+  set name   [get_full_name [get_cells [$cell getName]]]
+  set output [get_pins $name/Y]
+  if {[pin_slack $output min ff] >= 18} {
+    continue
+  }
+  set kept [[$cell getMaster] getName]
+  regexp {^(\w+?)_ASAP7_75t_(\w+)$} $kept -> size vt
+  $cell setDoNotTouch 0
+  foreach larger [lrange $strip_sizes [expr {[lsearch $strip_sizes $size] + 1}] end] {
+    set before [[$cell getMaster] getName]
+    replace_cell [get_cells $name] ${larger}_ASAP7_75t_$vt
+    if {[pin_slack $output max ss] < 30} {
+      replace_cell [get_cells $name] $before
+      break
+    }
+    if {[pin_slack $output min ff] >= 18} {
+      break
+    }
+  }
+  if {[[$cell getMaster] getName] ne $kept} {
+    if {[pin_slack $output min ff] >= 12} {
+      $cell setPlacementStatus PLACED
+      lappend strip_grown $cell
+    } else {
+      replace_cell [get_cells $name] $kept
+      incr strip_left
+    }
+  }
+  $cell setDoNotTouch 1
+}
+puts "strip cells: [llength $strip_cells], grown [llength $strip_grown], left to the repair $strip_left"
 
 repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 
@@ -152,6 +188,9 @@ puts "hold pads at SS: $hold_pads"
 # once more over the new cells.
 repair_design
 detailed_placement
+foreach cell $strip_grown {
+  $cell setPlacementStatus FIRM
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
