@@ -131,6 +131,30 @@ remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin 10 -setup_margin 80 {*}$hold_repair_options
 repair_timing -hold -hold_margin 10 -setup_margin 60 {*}$hold_repair_options
+
+# Register paths that flat timing reads at the tile's own hold. The shift
+# path that set flat hold at FF (+9.35 ps, in every tile) met the repair's
+# margin on the router's extraction and read 0.6 ps under it at sign-off.
+# Each register-to-register end under 11 ps at FF gets one HB1xp67, if its
+# setup keeps 60 ps.
+set register_pads 0
+foreach path [find_timing_paths -path_delay min -corner ff -slack_max 11 \
+                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_property $path endpoint]
+  if {[string first / $start] < 0 || [string first / [get_full_name $end]] < 0} {
+    continue
+  }
+  set setup [find_timing_paths -through $end -path_delay max -corner ss]
+  if {[llength $setup] == 0 || [get_property [lindex $setup 0] slack] < 60} {
+    puts "register pad: [get_full_name $end] left for its setup"
+    continue
+  }
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins [list $end] \
+    -buffer_name hold_reg -net_name hold_reg_net
+  incr register_pads
+}
+puts "register pads: $register_pads"
 repair_design
 detailed_placement
 filler_placement $fill_cells

@@ -78,11 +78,12 @@ global_route -start_incremental
 # Release 04 the end tiles, 470 um from its root), and nearly every PE input
 # of such a tile misses the margin behind its strip cell, while an early
 # tile's outputs keep the least hold. Flat timing also reads these paths
-# 4.4 to 7.1 ps worse than the top. Each strip cell on a PE path whose hold
-# at FF is under 18 ps grows one size at a time while every path through it
-# keeps the repair's 30 ps of setup. It keeps its new size if that leaves
-# 12 ps, which covers the reroute, and is restored otherwise, where the
-# repair pads the path as before.
+# worse than the top, inputs by 4.4 to 7.1 ps and outputs by up to 13.3 ps.
+# Each strip cell whose hold at FF is under 18 ps on an input, or 24 ps on
+# an output, grows one size at a time while every path through it keeps the
+# repair's 30 ps of setup. It keeps its new size if that leaves 12 ps,
+# which covers the reroute, and is restored otherwise, where the repair
+# pads the path as before.
 proc strip_cell {iterm} {
   set net  [$iterm getNet]
   set cell NULL
@@ -122,14 +123,14 @@ foreach tile [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$tile getITerms] {
     if {[string match pe_* [[$iterm getMTerm] getName]]} {
-      lappend strip_cells [strip_cell $iterm]
+      lappend strip_cells [strip_cell $iterm] [expr {[$iterm isInputSignal] ? 18 : 24}]
     }
   }
 }
-foreach cell $strip_cells {
+foreach {cell target} $strip_cells {
   set name   [get_full_name [get_cells [$cell getName]]]
   set output [get_pins $name/Y]
-  if {[pin_slack $output min ff] >= 18} {
+  if {[pin_slack $output min ff] >= $target} {
     continue
   }
   set kept [[$cell getMaster] getName]
@@ -142,7 +143,7 @@ foreach cell $strip_cells {
       replace_cell [get_cells $name] $before
       break
     }
-    if {[pin_slack $output min ff] >= 18} {
+    if {[pin_slack $output min ff] >= $target} {
       break
     }
   }
@@ -157,7 +158,7 @@ foreach cell $strip_cells {
   }
   $cell setDoNotTouch 1
 }
-puts "strip cells: [llength $strip_cells], grown [llength $strip_grown], left to the repair $strip_left"
+puts "strip cells: [expr {[llength $strip_cells] / 2}], grown [llength $strip_grown], left to the repair $strip_left"
 
 repair_timing -hold -hold_margin 10 -setup_margin 30 {*}$hold_repair_options
 
