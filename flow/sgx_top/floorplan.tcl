@@ -242,7 +242,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # The buffers of one tile's PE pins, taken west to east, go to the strip's
 # rows in turn, each centred under its pin. A buffer that meets a tap moves
 # east past it. The short wires need no more than BUFx2. They are fixed and
-# kept as they are.
+# kept as they are until the route stage, whose hold step may grow them.
 #
 # A buffer into a tile input is a delay cell. These paths start at the mean
 # clock arrival and end at a tile register clocked about as late, so at FF
