@@ -568,3 +568,109 @@ three trimmed paths, repeatability over thread counts, and DRC, LVS, drop
 and equivalence of the new layout were not checked by the reader; the
 release runs checked the last four.
 
+
+7 Review of the route steps of the third build (Release 1.2)
+============================================================
+
+The third build of Release 1.2 runs the tile's hold repair in two passes,
+gives the tile's late clock gates their SLVT cells, and grows the top's
+strip cells ahead of the top's hold repair (record IR 01, Release 1.2,
+third build). A reader who had no part in the steps was given the
+Specification (Sections 12, 15 and 16), record IR 01, record Release 04,
+the changed scripts, and the trial builds with their sign-off runs. The
+reader ran short probes on those builds, and looked for a fix that holds
+for one tile position, corner or mode alone, timing given back, a query
+that can silently do nothing, a grown cell that breaks legality or a limit,
+and comments that overstate. The findings, their fixes and the runs that
+test them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The strip step took the driver of each tile input's net as its strip
+       cell. Thirty nets already had a delay cell of the earlier repairs
+       there, and five of those (``hold29489`` to ``hold29491`` into tile
+       7, ``hold33675`` and ``hold33676`` into tile 3) were grown and set
+       dont_touch, while the strip cells behind them were never looked at.
+       A driver of another kind would have been skipped without a word.
+     - medium
+     - The step walks from each tile PE pin through the repair's cells to
+       the fixed strip cell, outputs too, and stops the stage where a pin
+       has none.
+     - the route stage's log (7,680 strip cells found) in top-21-signoff
+   * - 2
+     - The step stopped at the repair's margin. The repair still padded
+       cells that read 10.00 ps, and the reroute took up to 1.07 ps, so the
+       top's hold at FF fell from +10.21 to +9.27 ps at sign-off behind a
+       grown cell.
+     - medium
+     - A size is kept only where it leaves 12 ps, and the step grows
+       towards the flat-timing floor of finding 4.
+     - top-22-release, hold at FF
+   * - 3
+     - With the late gates in SLVT the tile's hold at FF at sign-off fell
+       from +9.40 to +8.03 ps on an input whose delays hardly changed.
+       Sign-off picks the budgets' reference at each corner in a session of
+       its own, and its pick at FF moved to a register 2.3 ps earlier.
+     - medium
+     - Not fixed. The goal of +7.4 ps is met; record IR 01 gives the cause,
+       and the README's known limits name it.
+     - tile-30-release, hold at FF
+   * - 4
+     - The step grew to the repair's 10 ps alone, although flat timing
+       reads the PE inputs 4.4 to 7.1 ps worse than the top, and the trim
+       of the same stage keeps 20 ps at FF for that reason.
+     - medium
+     - Inputs grow towards 18 ps and outputs towards 24 ps (flat timing
+       read a PE output 13.3 ps worse than the top, trial I), with the
+       repair's 30 ps of setup kept.
+     - flat timing in make release
+   * - 5
+     - The gate check counted only the registers on a gate's own net, and
+       14 of 385 gates reach theirs through the tree's buffers, among them
+       the gate whose registers now set the tile's skew.
+     - low
+     - The check follows the tree's buffers and stops the stage on a gate
+       that reaches no register. The 20 ps bound is derived beside it.
+     - the tile's route stage log in tile-29-signoff
+   * - 6
+     - No record, document or pending row gave the steps, the floorplan's
+       comment still said that the strip cells are kept as they are, and
+       the comments on the new steps claimed more than the trials showed
+       (the second pass of the tile's repair found nothing to pad in trial
+       A, and the late tiles are not the end tiles in every tree).
+     - minor
+     - Record IR 01, record Release 05, the README, the Specification and
+       the pending list give the steps and their figures, and the comments
+       were written again.
+     - records IR 01 and Release 05
+   * - 7
+     - The ECO start hashes were taken from a trial build, and the ECO
+       stage's new first pass has not run.
+     - minor
+     - The hashes stand for the release's layouts and the start check of
+       ``make release`` compares them. The ECO stage has no late change to
+       run on, and the README lists its new pass as not run.
+     - top-22-release (start check)
+   * - 8
+     - Grown strip cells stayed movable after legalization, and a PE pin
+       without a driver stopped the stage with an unclear message.
+     - low
+     - Grown cells are fixed again after legalization, and a pin without a
+       strip cell stops the stage by name.
+     - the route stage's log in top-21-signoff
+
+The reader found the following to hold: the grown cells legalized with no
+displacement, with no slew or capacitance violation, the SLVT gates have
+the footprints of the LVT ones, the derates are restored before the
+budgets' reference is picked, the tile's drop points were neither moved
+nor cleared by the gate swap, every tile position is covered, and both
+modes give the same hold. DRC, LVS, equivalence and the top's drop of the
+new layouts were not checked by the reader; the release runs checked them.

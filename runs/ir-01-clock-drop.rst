@@ -504,6 +504,114 @@ and g2 broke the cell count and the top's latency, so the release is built
 without them. Flat hold at FF is limited by the inputs' 4.4 to 7.1 ps gap
 at the top, and behind it by the tile's own hold at FF.
 
+Release 1.2, third build
+------------------------
+
+The third build takes up the tile's setup and skew, the top's hold delay
+cells and flat hold at FF once more, each from a cause read in the layouts
+of record Release 04. All trials ran on 14 threads from the stage that
+changed. Slacks are sign-off's ``--only slack`` runs where the table marks
+them so, and otherwise the route stage's own final report; latency and skew
+are ``make census`` at SS.
+
+The tile's setup of +64.6 ps was ``pe_ret_valid[15]`` into the counter of a
+merge node's input, behind an HB2xp67 of 38.6 ps at SS that the hold repair
+had put ahead of the port's input buffer for the write pointer's hold. The
+repair pads an end at the first driver on its path where setup allows,
+which for an input is the port, so all its paths pay for it. Trial A runs
+the repair twice, first keeping 80 ps of setup, so that such a pad is
+refused and the end is padded on its own branch, then with the 60 ps as
+before. The write pointer kept its hold behind a pad further down, and the
+tile's setup rose to +89.3 ps at sign-off with 5 more delay cells a tile.
+
+The tile's skew of 23.8 ps at SS, without derates, was set by the four
+valid-bit gates of the beat buffer, ICGx2 and ICGx3 in LVT behind a leaf
+with 58 ps of slew, whose registers arrived 22.3 to 23.7 ps after the
+tile's earliest. Trial B gives each gate whose latest register comes more
+than 20 ps after the earliest the SLVT cell of its size, which has the same
+footprint, on the extracted wires ahead of the hold repair. It swapped
+those four gates and took the skew to 19.95 ps (141.9 to 161.9 ps).
+
+Each changed tile gave the top different timing views, a different
+placement and a different tree, and the top's hold repair then needed 3,453
+to 4,298 cells against 2,461. The cause was read at the top's clock pins of
+the tiles. On the Release 04 top, at SS without derates, the tree reached
+tile 7 at 249.9 ps and tile 0 at 239.6 ps against 217.0 to 227.6 ps for the
+others, since the end tiles lie some 470 um from its root; behind their
+strip cells alone, 1,074 PE return inputs missed the repair's margin at FF,
+1,047 of them on tiles 0 and 7, and 1,148 of the repair's 2,461 cells stood
+first on PE input paths. With trials A and B together (C) the late tiles
+were 0, 3, 6 and 7 and 2,101 inputs missed. Trial D asked the tree builder
+to reach tiles 0 and 7 20 ps earlier (a clock latency of -20 ps on their
+pins, built as skew). It delayed every other sink instead, and the top's
+mean latency rose to 412.6 ps.
+
+The top's route stage therefore grows each PE pin's strip cell ahead of the
+repair, one size at a time, while every path through it keeps the repair's
+30 ps of setup at SS. Trial E grew to the margin alone and held 1,294 repair
+cells at the top, but its grown cells ended at the margin, and the top's
+hold at FF fell to +9.27 ps at sign-off. The review given in the Salvia-SGX
+Design Review, Section 7, followed. The release's step (G) walks from each
+tile pin through any earlier repair cells to the fixed strip cell, outputs
+included, grows inputs towards 18 ps of hold at FF (the margin and the 4.4
+to 7.1 ps by which flat timing reads them worse) and keeps a size only at
+12 ps or more. Its flat hold at FF read +9.35 ps, on a shift path inside tiles
+3, 0 and 7 (``u_route.g_route[7].coord_register[1]`` into
+``u_port_out.g_port[9].g_entry[0].value[3]``), which had met the tile's
+repair margin on the router's extraction and read 0.6 ps under it at
+sign-off.
+
+Trial H raised the tile's hold margin to 11 ps. The tile took 144 more
+cells and still read +8.08 ps at FF at sign-off on an input, the top's
+tree gave a mean latency of 399.5 ps, and flat hold failed at -1.77 ps on
+``act_in_data[131]``; it was not kept. Trial I put one HB1xp67 on each
+register-to-register end under 11 ps at FF in the tile instead (58 a tile).
+Its tree gave a mean latency of 390.0 ps with 30.5 ps of skew, and flat
+hold read +6.73 ps on ``pe_dst_value[450]`` out of tile 3, which the top
+timed at +20.07 ps: flat timing reads the PE outputs up to 13.3 ps worse.
+Trial I2, the release's flow, grows the output strip cells to 24 ps, and
+flat hold read +8.62 ps on ``act_in_data[105]`` into the west activation
+register ``u_act_pipe.west_data[105]``, a top port path that crosses no
+tile.
+
+The trials are given in the following table, in ps, with the delay cells
+of both levels (8 tiles and the top).
+
+=====  ==============================================  ========  ========  ========  ========  ========  ========  ======  ======
+Trial  Change                                          Tile      Tile      Top       Top       Flat      Top       Top     Delay
+                                                       setup     hold FF   setup     hold FF   hold FF   latency   skew    cells
+=====  ==============================================  ========  ========  ========  ========  ========  ========  ======  ======
+R04    Release 04                                      +64.6 s   +9.40 s   +32.6 s   +10.21 s  +4.12     372.6     44.8    14,325
+A      tile hold repair in two passes                  +89.3 s   +9.40 s   +31.4     +9.52     -         374.1     44.5    15,523
+B      late clock gates to SLVT                        +64.3 s   +7.58 s   +29.4     +9.50     -         356.0     44.1    16,242
+C      A and B                                         +88.5 s   +8.03 s   +32.5     +9.60     -         383.4     43.1    15,421
+D      R04, tiles 0 and 7 asked 20 ps early            +64.6 s   +9.40 s   +12.1     +9.81     -         412.6     39.3    14,177
+F      R04, strip cells grown to the margin            +64.6 s   +9.40 s   +32.3     +9.75     -         372.6     44.8    13,274
+E      C, strip cells grown to the margin              +88.5 s   +8.03 s   +33.1 s   +9.27 s   +5.53     383.4     43.1    13,262
+G      C, strip cells grown as reviewed                +88.5 s   +8.03 s   +33.1 s   +10.14 s  +9.35     383.4     43.1    13,234
+H      G, tile hold margin 11 ps                       +86.5 s   +8.08 s   +36.2 s   +9.54 s   -1.77     399.5     38.3    14,653
+I      G, register pads in the tile                    +89.1 s   +8.13 s   +30.0 s   +10.20 s  +6.73     390.0     30.5    13,626
+I2     I, output strip cells grown to 24 ps            +89.1 s   +8.13 s   +30.3 s   +10.20 s  +8.62     390.0     30.5    13,626
+=====  ==============================================  ========  ========  ========  ========  ========  ========  ======  ======
+
+An ``s`` marks sign-off's figure; the others are the route stage's final
+report on the open extractor's SPEF. Flat hold is flat timing on the
+sign-off runs' parasitics.
+
+Trial B's tree gave the lowest mean latency of all, 356.0 ps, but without
+trial A the tile's setup stays at +64.3 ps, and the tree is not the same
+once A changes the tile's views again. The tile's hold at FF at sign-off
+fell from +9.40 to +8.03 ps with B on a path whose delays hardly changed
+(+9.40 and +9.31 ps on the flow's extraction, as the review read them).
+Sign-off picks the budgets' reference register at each corner in a session
+of its own, the flow one register for both corners. Sign-off's constraints
+at FF name a different register in trials A, B and C (``flag_register[15]``
+of ``g_compare[5]``, ``value[0]`` of ``g_head[2]``, ``head_coord[7]`` of
+``g_port[6]``), and the review (Salvia-SGX Design Review, Section 7) read
+C's 2.3 ps earlier than A's. The goal of +7.4 ps is met. The latency and
+skew of the top's own registers follow the tree that each tile's views give
+the top's timing-driven placement, and no trial controlled them.
+
 4 Not Checked
 =============
 
@@ -511,5 +619,8 @@ The drop of each trial was not solved again with the fixes' own figures
 before they were run; the diagnosis' estimates were used to rank them only.
 The path split of Section 1 comes from the sign-off solver's segment
 currents, whose sums came out 0.83 to 1.4 times the solved drop, so its
-shares are approximate. The sign-off figures of the release layouts are in
-record Release 03.
+shares are approximate. The trials of the third build were judged by
+sign-off's slack item and flat timing alone, with no drop, DRC or
+equivalence run, and the ECO stage's new first hold pass has not run. The
+sign-off figures of the release layouts are in records Release 03, 04 and
+05.
