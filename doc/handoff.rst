@@ -106,7 +106,7 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of runs tile-28-release and top-20-release, and of the bump
+The figures of runs tile-30-release and top-22-release, and of the bump
 alignment runs of the same ``make release``, are given in the following
 table. The sums are those of the top's ``IR_SUMMARY.txt`` in the hand-off
 that ``make handoff`` built from the release, rail by rail.
@@ -118,11 +118,11 @@ Tile, worst drop at the virus power    0.169% (VDD), 0.185% (VSS)
 Top, nominal bump map                  0.741% (VDD), 0.803% (VSS)
 Top, worst of five bump maps           0.843% (VDD, map moved 25 um in y),
                                        0.824% (VSS, map moved 12.5 um in x)
-Sum at 1.25 times the virus power      1.264% (VDD), 1.261% (VSS)
+Sum at 1.25 times the virus power      1.265% (VDD), 1.261% (VSS)
 =====================================  =================================
 
-The power at the virus was 16.81 mW for the tile and 149.50 mW for the top
-with its eight tiles, of which 15.01 mW is the top's own.
+The power at the virus was 16.82 mW for the tile and 149.93 mW for the top
+with its eight tiles, of which 15.39 mW is the top's own.
 
 4 Read-back
 ===========

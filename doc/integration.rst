@@ -24,8 +24,8 @@ Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-28-release and
-top-20-release (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-30-release and
+top-22-release (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -69,8 +69,10 @@ the two activation stages about 200 um in from each end. The port strip holds
 7,680 buffers, each under its top PE pin and over its tile PE pin. The 3,328
 outputs are driven by ``BUFx2_ASAP7_75t_L``, and each of the 4,352 inputs
 passes a delay cell (``HB1xp67_ASAP7_75t_L``), which adds hold delay on the
-way into the tile. The Salvia-SGX Specification derives these sizes in its
-Section 14.
+way into the tile. The route stage grows a strip cell (up to
+``HB4xp67_ASAP7_75t_L``) where its pin's hold at FF is short; in the
+release layout 3,546 inputs and 18 outputs were grown. The Salvia-SGX
+Specification derives these sizes in its Section 14.
 
 1.2 Pins of the top
 -------------------
@@ -80,7 +82,7 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-20-release, equal to those of
+as placed in the final layout of run top-22-release, equal to those of
 Release 1.1.
 
 .. list-table::
@@ -127,7 +129,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-28-release, equal to that of Release 1.1.
+from the abstract of run tile-30-release, equal to that of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -291,43 +293,43 @@ following table.
      - Limit
      - Run
    * - Tile power at the virus
-     - 16.81 mW
+     - 16.82 mW
      - none
-     - tile-28-release
+     - tile-30-release
    * - Top power at the virus, tiles included
-     - 149.50 mW
+     - 149.93 mW
      - none
-     - top-20-release
+     - top-22-release
    * - Tile drop, VDD and VSS
      - 0.169%, 0.185%
      - 0.8%
-     - tile-28-release
+     - tile-30-release
    * - Top drop at the nominal map, VDD and VSS
      - 0.741%, 0.803%
      - 1.6%
-     - top-20-release
+     - top-22-release
    * - Top drop, map moved 12.5 um in y, worse rail
-     - 0.819%
+     - 0.820%
      - 1.6%
-     - IR alignment of top-20-release
+     - IR alignment of top-22-release
    * - Top drop, map moved 25 um in y, worse rail
      - 0.843%
      - 1.6%
-     - IR alignment of top-20-release
+     - IR alignment of top-22-release
    * - Top drop, map moved 37.5 um in y, worse rail
      - 0.799%
      - 1.6%
-     - IR alignment of top-20-release
+     - IR alignment of top-22-release
    * - Top drop, map moved 12.5 um in x, worse rail
      - 0.824%
      - 1.6%
-     - IR alignment of top-20-release
+     - IR alignment of top-22-release
    * - Sum at 1.25 times the virus power, VDD and VSS
      - (0.169% + 0.843%) x 1.25 = 1.26%, (0.185% + 0.824%) x 1.25 = 1.26%
      - 3%
      - both levels
 
-The top's power counts each tile at the 16.81 mW of the tile's own run. The
+The top's power counts each tile at the 16.82 mW of the tile's own run. The
 IR alignment runs belong to the same ``make release`` as the two runs. Their
 summary gives the worse rail of each map only, and the rows above give the
 worse rail; the sums, rail by rail, add the worst of each rail over the five
@@ -369,7 +371,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with
 derates of 0.95 (early) and 1.05 (late). Inside the top, the tree of ``clk``
 drives the clock pin of each tile, and each tile's own tree continues from
 it. The trees of both levels are built of SLVT clock buffers alone. The
-top's own registers receive ``clk`` 372.6 ps after the clock pin on average
+top's own registers receive ``clk`` 390.0 ps after the clock pin on average
 at SS (Section 3.2). The input and output delays of the block are measured
 with ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output.
 
@@ -394,44 +396,44 @@ the block's clock pin.
      - Run
    * - tile ``clk``
      - Mean arrival at the registers
-     - 146.7
+     - 146.6
      - 113.4
      - 96.3
-     - tile-28-release
+     - tile-30-release
    * - tile ``clk``
      - Largest offset of the 3,752 port registers
-     - 10.2
+     - 9.3
      - 8.6
      - 8.4
-     - tile-28-release
+     - tile-30-release
    * - top ``clk``
      - Mean arrival at the top's registers
-     - 371.1
-     - 294.9
-     - 255.4
-     - top-20-release
+     - 386.0
+     - 312.7
+     - 275.0
+     - top-22-release
    * - top ``clk``
      - Largest offset of the 1,397 port registers
-     - 17.3
-     - 13.5
-     - 11.3
-     - top-20-release
+     - 13.0
+     - 8.7
+     - 8.5
+     - top-22-release
    * - top ``reg_clk``
      - Mean arrival at the registers
-     - 79.3
-     - 60.7
-     - 50.7
-     - top-20-release
+     - 78.9
+     - 60.3
+     - 50.5
+     - top-22-release
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
-     - 4.2
-     - 2.1
-     - 0.8
-     - top-20-release
+     - 4.0
+     - 1.9
+     - 1.0
+     - top-22-release
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make release`` of runs tile-28-release and top-20-release (Salvia-SGX
+``make release`` of runs tile-30-release and top-22-release (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -446,21 +448,21 @@ Sign-off Scripts, Section 4).
      - Skew at FF
    * - tile ``clk``
      - 154.1
-     - 165.7
-     - 23.8
+     - 161.9
+     - 19.9
      - 100.5
      - 18.6
    * - top ``clk``
-     - 372.6
-     - 393.2
-     - 44.8
-     - 253.6
-     - 21.3
+     - 390.0
+     - 400.3
+     - 30.4
+     - 275.1
+     - 19.6
    * - top ``reg_clk``
-     - 82.1
-     - 83.5
-     - 7.1
-     - 52.1
+     - 81.6
+     - 83.1
+     - 6.8
+     - 51.9
      - 2.3
 
 The sign-off of the top counts the mean arrival over the top's own registers
@@ -779,7 +781,7 @@ output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
 the final netlists in the scan shift check of the ``make release`` of runs
-tile-28-release and top-20-release, which shifted every chain clean.
+tile-30-release and top-22-release, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -894,14 +896,16 @@ the items given in the following table.
 The timing of the layouts is given in the following table in ps. The flat
 figures come from timing both levels' netlists and the sign-off runs'
 parasitics together in the same ``make release``. The flat hold at FF is
-+4.12 ps, on a PE return input into tile 7 (``pe_ret_valid[127]``). The
-tile takes a hold budget 10 ps before its mean arrival at its 16
-``pe_ret_valid`` inputs, since the top reaches the end tiles' clock pins
-last and flat timing counts from an earlier reference (Section 3.2);
++8.62 ps, on an activation input of the top (``act_in_data[105]``), which
+flat timing counts from an earlier reference (Section 3.2). Every path
+through a tile pin reads +13.46 ps or more there. The top's strip cells
+grow towards the hold that flat timing needs at the PE pins, and the tile
+takes a hold budget 10 ps before its mean arrival at its 16
+``pe_ret_valid`` inputs, since the top reaches some tiles' clock pins last;
 without it the first release runs of Release 1.2 read -4.94 ps there. The
-top's worst setup, +32.6 ps, is on ``pe_ret_valid[122]`` into tile 7. At
-these inputs of the end tiles each picosecond of delay added at the top
-costs more setup at SS than it gives hold at FF.
+top's worst setup, +30.3 ps, is on ``pe_dst_ready[126]`` into tile 7. At
+the PE pins each picosecond of delay added at the top costs more setup at
+SS than it gives hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -913,20 +917,20 @@ costs more setup at SS than it gives hold at FF.
      - Hold at FF
      - Run
    * - Tile
-     - +64.6
+     - +89.1
      - +25.2
-     - +9.4
-     - tile-28-release
+     - +8.1
+     - tile-30-release
    * - Top
-     - +32.6
-     - +29.95
+     - +30.3
+     - +30.1
      - +10.2
-     - top-20-release
+     - top-22-release
    * - Flat, both levels
-     - +47.45
-     - +23.85
-     - +4.12
-     - flat timing of tile-28-release and top-20-release
+     - +40.57
+     - +25.16
+     - +8.62
+     - flat timing of tile-30-release and top-22-release
 
 The cell counts are given in the following table.
 
@@ -941,24 +945,25 @@ The cell counts are given in the following table.
    * - Cells after synthesis
      - 30,730
      - 14,897
-     - tile-28-release, top-20-release
+     - tile-30-release, top-22-release
    * - Placed cells
-     - 35,340
-     - 36,956
-     - tile-28-release, top-20-release
+     - 35,411
+     - 34,627
+     - tile-30-release, top-22-release
    * - Hold delay cells
-     - 1,483
-     - 2,461
-     - tile-28-release, top-20-release
+     - 1,554
+     - 1,194
+     - tile-30-release, top-22-release
    * - SLVT share
-     - 1.69%
-     - 3.41%
-     - level figures of tile-28-release and top-20-release
+     - 1.70%
+     - 4.41%
+     - level figures of tile-30-release and top-22-release
 
 Placed cells leave out taps, fill and decap, and at the top the tile
 instances. The hold delay cells are those that the hold repair added. The
-4,352 delay cells that serve as the top's PE input buffers (Section 1.1) are
-counted as placed cells but not as hold delay cells.
+4,370 delay cells of the top's port strip (Section 1.1), 4,352 on PE
+inputs and 18 on grown PE outputs, are counted as placed cells but not as
+hold delay cells.
 
 9 Not checked
 =============
@@ -987,7 +992,8 @@ The following were not checked, or were checked only in part:
   not from sign-off's extractor. Written from sign-off's SPEF, the FF model
   asked 1.2 ps more hold at the inputs on the mean (-3.3 to +3.9 ps), and
   1.7 ps more at ``pe_ret_valid[4]``, on the layouts of the first release
-  runs of Release 1.2 (at d21358e); this was not measured again.
+  runs of Release 1.2 (at d21358e), and -1.6 to +4.0 ps on the tile of
+  trial C of record IR 01.
 * The clocking of the registers outside the block within the window of
   Section 3.3 is the chip's to check. The block's sign-off checks only its
   own registers.

@@ -630,7 +630,7 @@ outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
 core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
 floorplan. The clock tree and the hold repair bring the routed tile to
 57.3%. These are the frozen outline's figures, measured by the tile's whole
-sign-off in run tile-26-release (Runs, Section 1) of Release 1.2, whose
+sign-off in run tile-30-release (Runs, Section 1) of Release 1.2, whose
 outline and pins equal those of Release 1.0 and 1.1.
 
 The forward path runs from south to north in bands. The beat FIFO and route
@@ -698,8 +698,11 @@ port budget, and the end spans run on M6. The middle span between the stages
 is about 616 um long and has a full cycle.
 
 The port strip is 16 rows (4.32 um) along the north edge. It holds the 7,680
-PE port buffers, each under its top pin and over its tile pin. The top routes
-on M1 to M7.
+PE port buffers, each under its top pin and over its tile pin. The buffers
+of tile inputs are delay cells. Ahead of the top's hold repair, each buffer
+whose hold at FF is short grows one size while its paths keep the repair's
+setup, so the tiles that the clock tree reaches late need no second cell.
+The top routes on M1 to M7.
 
 15 Power
 ========
@@ -891,7 +894,7 @@ trial synthesis decides the outline.
 
 The plan estimated 28,000 cells for the tile and 16,000 for the top's own
 logic, about 240,000 placed cells in all. The layouts of Release 1.2 (record
-Release 04) hold the cells in the following table, counted by ``make census``
+Release 05) hold the cells in the following table, counted by ``make census``
 on each level's final database, without fill and decap.
 
 .. list-table::
@@ -904,8 +907,8 @@ on each level's final database, without fill and decap.
      - All levels
    * - Logic from synthesis
      - 20,470
-     - 8,571
-     - 172,331
+     - 8,576
+     - 172,336
    * - Scan flops
      - 9,541
      - 5,425
@@ -928,24 +931,24 @@ on each level's final database, without fill and decap.
      - 56
    * - Clock buffers
      - 121
-     - 253
-     - 1,221
+     - 252
+     - 1,220
    * - Hold delay cells
-     - 1,483
-     - 2,461
-     - 14,325
+     - 1,554
+     - 1,194
+     - 13,626
    * - Repair buffers and rebuilt logic
      - 1,882
-     - 11,320
-     - 26,376
+     - 10,254
+     - 25,310
    * - Placed cells
-     - 36,564
-     - 41,483
-     - 333,995
+     - 36,635
+     - 39,154
+     - 332,234
    * - Placed cells without taps
-     - 35,340
-     - 36,956
-     - 319,676
+     - 35,411
+     - 34,627
+     - 317,915
    * - Cells from synthesis
      - 30,730
      - 14,905
@@ -956,7 +959,7 @@ The tile synthesizes to 10% more cells than the estimate, because it holds
 that this specification names). Layout adds one port buffer for each of its
 1,452 signal pins, taps every 25 um along each row, and about 1,900 repair
 cells. The clock tree adds 121 buffers and copies clock gates (Section 13).
-Hold repair adds 1,483 delay cells, mostly on the broadcast, PE return and
+Hold repair adds 1,554 delay cells, mostly on the broadcast, PE return and
 scan shift paths, since every port path starts at the mean clock arrival
 and the 5% derates act on the whole clock path.
 
@@ -964,15 +967,15 @@ The top synthesizes to 7% fewer cells than the estimate. Its layout adds
 the 7,680 buffers of the port strip, one for each PE pin of the tiles, and
 1,173 more at its own ports. Its rows span 1,074 um, and their taps are
 4,527 cells. The broadcast, the merge tree and the activation bus run up to
-490 um along the spine, and repair buffers them with about 11,300 cells,
-which is most of the difference. The hold steps add 2,461 delay cells, almost
-all on the stream and PE return inputs, whose paths start at the mean clock
-arrival. The PE return buffers of the strip are themselves delay cells, so
-those paths need no second cell.
+490 um along the spine, and repair buffers them with about 10,300 cells,
+which is most of the difference. The hold steps add 1,194 delay cells, most
+of them on the stream inputs, whose paths start at the mean clock arrival.
+The PE buffers of the strip are themselves delay cells, grown where needed
+(Section 14), so the PE paths need no second cell.
 
-The planned size of the design is therefore about 36,500 placed cells in
-each tile and about 41,500 in the top, or about 334,000 placed cells in all
-(320,000 without taps). Neither level was padded or cut to meet the earlier
+The planned size of the design is therefore about 36,600 placed cells in
+each tile and about 39,200 in the top, or about 332,000 placed cells in all
+(318,000 without taps). Neither level was padded or cut to meet the earlier
 estimate.
 
 The risks are listed in the following table with the run that judges each.

@@ -84,6 +84,10 @@ tile-27-signoff         2026-12-24  f48ede1      tile    sign-off     +64.6   0 
 top-19-signoff          2026-12-24  f48ede1      top     sign-off     +32.6   0       +10.2  -            0     4,615   36,956
 tile-28-release         2026-12-24  7351bf4      tile    release      +64.6   0       +9.4   -            0     5,829   35,340
 top-20-release          2026-12-24  7351bf4      top     release      +32.6   0       +10.2  -            0     4,615   36,956
+tile-29-signoff         2026-12-24  b5e667e      tile    sign-off     +89.1   0       +8.1   -            0     5,834   35,411
+top-21-signoff          2026-12-24  b5e667e      top     sign-off     +30.3   0       +10.2  -            0     4,637   34,627
+tile-30-release         2026-12-24  9c6d5e9      tile    release      +89.1   0       +8.1   -            0     5,834   35,411
+top-22-release          2026-12-24  9c6d5e9      top     release      +30.3   0       +10.2  -            0     4,637   34,627
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -97,9 +101,11 @@ failed the scan checks and was withdrawn; runs tile-25-signoff to
 top-18-release build t5 again with the chain trace mended, and are the
 first build of Release 1.2 (record Release 03). Runs tile-27-signoff to
 top-20-release add the top's SS pads and the trim of its delay cells, and
-are Release 1.2 (record Release 04). The trial
-runs of record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, n2, g1, g2, s1
-and v1) stand in that
-record's tables, not here. The tile's
+are the second build of Release 1.2 (record Release 04). Runs
+tile-29-signoff to top-22-release add the tile's two hold passes, its late
+clock gates in SLVT and its register delay cells, and the top's grown strip
+cells, and are the third build (record Release 05). The trial runs of
+record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, n2, g1, g2, s1, v1 and A
+to I2) stand in that record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought
 to 0 on every layer.

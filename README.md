@@ -5,7 +5,7 @@ sparse inference accelerator, in ASAP7 at 1.067 GHz. It takes 16 compressed
 nonzeros per cycle from the stream buffer, multicasts each to at most one PE in
 each of eight PE groups, and merges the results of the 128 PEs into one sorted
 stream of two results per cycle. The tile `sgx_tile` (30,730 cells synthesized,
-36,564 placed with taps in run tile-28-release) is placed eight times under the top `sgx_top`, whose spine
+36,635 placed with taps in run tile-30-release) is placed eight times under the top `sgx_top`, whose spine
 carries the broadcast, the merge tree, the register port and two stages of the
 256-bit activation bus.
 
@@ -27,39 +27,54 @@ top's route stage puts a delay cell on each end under 30 ps of hold at SS,
 and once routed it extracts the layout again and makes the repair's delay
 cells smaller on ends left under 30 ps of setup. The tile's 16 PE return
 valid inputs take a hold budget 10 ps before its mean clock arrival, since
-the top reaches the end tiles' clock pins last and flat timing counts from
-an earlier reference than the top's sign-off; without it flat timing failed
-hold at FF by 4.94 ps. The scan chain trace of the flow now passes every
-buffer and inverter of the library, since a chain cut by the reorder behind
-the clock tree had stopped that budget's first trial (record IR 01).
+the top reaches some tiles' clock pins last and flat timing counts from an
+earlier reference than the top's sign-off.
 
-From a clean clone at f48ede1, `make signoff THREADS=11` gave SIGNOFF PASS
-for the tile (run tile-27-signoff) and the top (run top-19-signoff), and
-flat timing and every project check passed. `make release THREADS=11` at
-7351bf4 then gave SIGNOFF PASS for both under the release bars (runs
-tile-28-release and top-20-release), with every project check passing,
+The third build adds four route steps, each found from a cause in the
+layouts of the second (record IR 01, Release 1.2, third build). The tile's
+hold repair runs twice, first keeping 80 ps of setup, so that a pad it would
+put at an input port ahead of all the port's paths goes on the failing
+branch instead; this took the tile's setup from +64.6 to +89.1 ps. A clock
+gate of the tile whose registers arrive more than 20 ps after the tile's
+earliest takes the SLVT cell of its size, which took the tile's skew from
+23.8 to 19.9 ps, and each register path under 11 ps of hold at FF gets a
+delay cell. At the top, each PE pin's strip cell grows ahead of the hold
+repair, towards the hold that flat timing needs, so the tiles that the tree
+reaches late need no second cell; the top's repair cells fell from 2,461 to
+1,194. The tile's new views gave the top a different tree: its mean latency
+rose from 372.6 to 390.0 ps and its skew fell from 44.8 to 30.4 ps.
+
+From a clean clone at b5e667e, `make signoff THREADS=14` gave SIGNOFF PASS
+for the tile (run tile-29-signoff) and the top (run top-21-signoff), and
+flat timing and every project check passed. `make release THREADS=14` at
+9c6d5e9 then gave SIGNOFF PASS for both under the release bars (runs
+tile-30-release and top-22-release), with every project check passing,
 found the final DEF files equal to the hashes in `eco/start.sha256`, and
 ended in `make release: PASS`. `make handoff` built and read back the
-hand-off (record Release 04). Six items of the release's goals miss and
+hand-off (record Release 05). Four items of the release's goals miss and
 stay open in `signoff/pending`.
 
-The first build of Release 1.2, at 7c859d0 (runs tile-26-release and
-top-18-release, record Release 03), signed off with the top's setup at
-+13.7 ps behind an over-sized delay cell and its hold at SS at +27.0 ps;
-the tile is the same in both builds. An earlier pair of release runs at
+The second build of Release 1.2, at 7351bf4 (runs tile-28-release and
+top-20-release, record Release 04), had the tile's setup at +64.6 ps, its
+skew at 23.8 ps and the top's skew at 44.8 ps. The first build, at
+7c859d0 (runs tile-26-release and top-18-release, record Release 03),
+signed off with the top's setup at +13.7 ps behind an over-sized delay
+cell and its hold at SS at +27.0 ps. An earlier pair of release runs at
 d21358e (tile-23-release and top-15-release), without the valid inputs'
 budget, ended in FAIL on flat timing. Release 1.1 stays buildable
 from 0561862 and Release 1.0 from 2ea11fa, each with `make signoff` and
 then `make release` at its own commit. To rebuild Release 1.2: make
-`build/` a link to an empty cache folder, run `make signoff THREADS=11`,
-commit `runs/signoff.csv` if it changed, then `make release THREADS=11`
-and `make handoff THREADS=4`.
+`build/` a link to an empty cache folder, run `make signoff THREADS=14`,
+commit `runs/signoff.csv` if it changed, then `make release THREADS=14`
+and `make handoff THREADS=4`. The stages are keyed by their thread count
+among their inputs, so both runs must use the same.
 
-The placed total is 8 x 36,564 + 41,483 = 333,995 cells with taps, or
-319,676 without (Release 1.1: 334,303 and 319,984).
+The placed total is 8 x 36,635 + 39,154 = 332,234 cells with taps, or
+317,915 without (second build: 333,995 and 319,676; Release 1.1: 334,303
+and 319,984).
 
 The figures of Release 1.1 (runs tile-20-release and top-12-release) and of
-Release 1.2 (runs tile-28-release and top-20-release, and the flat timing,
+Release 1.2 (runs tile-30-release and top-22-release, and the flat timing,
 IR alignment and level figures of the same `make release`, with `make
 census` on its layouts) are given in the following table.
 
@@ -69,27 +84,28 @@ census` on its layouts) are given in the following table.
 | Tile drop VDD, VSS | 0.284%, 0.302% | 0.169%, 0.185% | yes (0.30%) |
 | Top drop, worst of five maps, VDD, VSS | 0.925%, 1.100% | 0.843%, 0.824% | yes (0.87%) |
 | Sum at 1.25 times the virus, VDD, VSS | 1.51%, 1.75% | 1.26%, 1.26% | yes (3%) |
-| Tile setup SS, hold SS, hold FF | +75.7, +12.0, +7.4 ps | +64.6, +25.2, +9.4 ps | setup no |
-| Top setup SS, hold SS, hold FF | +25.3, +27.9, +2.7 ps | +32.6, +29.95, +10.2 ps | yes |
+| Tile setup SS, hold SS, hold FF | +75.7, +12.0, +7.4 ps | +89.1, +25.2, +8.1 ps | yes |
+| Top setup SS, hold SS, hold FF | +25.3, +27.9, +2.7 ps | +30.3, +30.1, +10.2 ps | yes |
 | Top hold FF, asked +5 ps | +2.7 ps | +10.2 ps | figure yes, not at the cause asked |
-| Flat timing setup at SS, hold at FF | +26.68, +10.05 ps | +47.45, +4.12 ps (sign-off parasitics) | hold no |
-| Mean clock latency at SS, tile, top | 156.5, 358.4 ps | 154.1, 372.6 ps | top no |
-| Skew at SS, tile, top | 22.6, 38.4 ps | 23.8, 44.8 ps | no |
-| Hold delay cells in all | 14,701 | 14,325 | yes |
-| SLVT share, tile, top | 1.74%, 3.45% | 1.69%, 3.41% | yes (25%) |
-| Power at the virus, tile, top | 16.99, 150.86 mW | 16.81, 149.50 mW | yes |
+| Flat timing setup at SS, hold at FF | +26.68, +10.05 ps | +40.57, +8.62 ps (sign-off parasitics) | hold no |
+| Mean clock latency at SS, tile, top | 156.5, 358.4 ps | 154.1, 390.0 ps | top no |
+| Skew at SS, tile, top | 22.6, 38.4 ps | 19.9, 30.4 ps | yes |
+| Hold delay cells in all | 14,701 | 13,626 | yes |
+| SLVT share, tile, top | 1.74%, 3.45% | 1.70%, 4.41% | yes (25%) |
+| Power at the virus, tile, top | 16.99, 150.86 mW | 16.82, 149.93 mW | yes |
 | Tile clock power | 5.31 mW | 5.07 mW | - |
 
 Release 1.1's flat timing read the flow's own parasitics; Release 1.2's
-reads the sign-off runs'. The top's setup is set by `pe_ret_valid[122]`
-into tile 7. The top's hold repair is timed on sign-off's extractor, and on
-the final wires the flow read +10.18 ps of hold at FF against sign-off's
-+10.21 ps; the PE return window that had held it at +3.2 ps was opened by
+reads the sign-off runs'. The top's setup is set by `pe_dst_ready[126]`
+into tile 7. The top's hold repair is timed on sign-off's extractor, and
+the PE return window that had held its hold at FF at +3.2 ps was opened by
 the tile's hold budget and delay cells, which the goal rules out. Flat hold
-at FF is limited by 1,151 input ports that flat timing reads 4.4 to 7.1 ps
-worse than the top does, 613 of them with no delay cell, against 376 cells
-left under the count. The misses and the attempts made at each are given
-in record IR 01 and in `signoff/pending`.
+at FF is set by `act_in_data[105]` into the west activation register, a top
+port path that flat timing counts from an earlier reference than the top's
+sign-off (Known limits). The top's mean latency follows the tree that the
+tile's views give the top's timing-driven placement, from 372.6 ps in the
+second build to 390.0 ps in the third. The misses and the attempts made at
+each are given in record IR 01 and in `signoff/pending`.
 
 ## Release 1.1
 
@@ -136,34 +152,34 @@ clear of Release 1.1 is the one late change since, made as a patch.
 ## Targets and measured results
 
 Each figure names the run that made it (records in `runs/`). The release
-runs tile-28-release and top-20-release gave the same figures as runs
-tile-27-signoff and top-19-signoff of the `make signoff` before them, with
+runs tile-30-release and top-22-release gave the same figures as runs
+tile-29-signoff and top-21-signoff of the `make signoff` before them, with
 the same layouts. The project's checks name the `make release` at
-7351bf4 that ran them.
+9c6d5e9 that ran them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, both modes | >= 0 | +64.6 ps | tile-28-release |
-| Tile hold at SS and FF | >= 0 | +9.4 ps (FF) | tile-28-release |
-| Top setup at SS, both modes | >= 0 | +32.6 ps | top-20-release |
-| Top hold at SS and FF | >= 0 | +10.2 ps (FF) | top-20-release |
-| Flat timing, both levels' netlists, both modes | >= 0 | setup +47.45 ps (func SS), hold +4.12 ps (FF) | make release at 7351bf4, flat timing |
-| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-28-release |
-| Top static IR drop, nominal bump map | 1.6% per rail | VDD 0.74%, VSS 0.80% | top-20-release |
-| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.74% to 0.84%, VSS 0.80% to 0.82% | make release at 7351bf4, IR alignment |
+| Tile setup at SS, both modes | >= 0 | +89.1 ps | tile-30-release |
+| Tile hold at SS and FF | >= 0 | +8.1 ps (FF) | tile-30-release |
+| Top setup at SS, both modes | >= 0 | +30.3 ps | top-22-release |
+| Top hold at SS and FF | >= 0 | +10.2 ps (FF) | top-22-release |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +40.57 ps (func SS), hold +8.62 ps (FF) | make release at 9c6d5e9, flat timing |
+| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-30-release |
+| Top static IR drop, nominal bump map | 1.6% per rail | VDD 0.74%, VSS 0.80% | top-22-release |
+| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.74% to 0.84%, VSS 0.80% to 0.82% | make release at 9c6d5e9, IR alignment |
 | Total, at 1.25 times the virus power | 3% per rail | VDD (0.169% + 0.843%) x 1.25 = 1.26%, VSS (0.185% + 0.824%) x 1.25 = 1.26% | both levels |
-| Power at the virus | - | tile 16.81 mW, top 149.50 mW with the tiles | tile-28-release, top-20-release |
-| Clock latency, mean at SS | - | tile 154.1 ps, top 372.6 ps | make release at 7351bf4, level figures |
-| Clock skew at SS, own registers | - | tile 23.8 ps, top 44.8 ps | level figures |
-| SLVT share | <= 25% | tile 1.69%, top 3.41% | level figures |
-| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.3% routed; outline and pins equal to Release 1.1 | tile-28-release, pin check |
-| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-20-release, pin check |
+| Power at the virus | - | tile 16.82 mW, top 149.93 mW with the tiles | tile-30-release, top-22-release |
+| Clock latency, mean at SS | - | tile 154.1 ps, top 390.0 ps | make release at 9c6d5e9, level figures |
+| Clock skew at SS, own registers | - | tile 19.9 ps, top 30.4 ps | level figures |
+| SLVT share | <= 25% | tile 1.70%, top 4.41% | level figures |
+| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.3% routed; outline and pins equal to Release 1.1 | tile-30-release, pin check |
+| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-22-release, pin check |
 | Channels between tiles | <= 10 um | 9.936 um | floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Coverage of lines and branches | >= 90% | 100% and 100% | tile-28-release, top-20-release |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (100%) | tile-28-release, top-20-release |
+| Coverage of lines and branches | >= 90% | 100% and 100% | tile-30-release, top-22-release |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (100%) | tile-30-release, top-22-release |
 | Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | scan shift |
 
 ### Release 1.0 against 1.1
@@ -286,16 +302,27 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   register, the tiles' included, and the top's sign-off from the mean over
   the top's own registers, since the tiles are blocks there. At FF the first
   is 6.5 ps earlier, so a port's hold reads that much worse in flat timing.
-- The PE return inputs of the end tiles have a narrow window. Without the
-  tile's hold budget at their valid bits, their setup at SS kept about 28
-  to 31 ps and their hold at FF +3.2 ps at the top, with -4.94 ps in flat
-  timing. With it, flat hold reads +4.12 ps, and the top's setup, +32.6 ps,
-  is set by one of them, `pe_ret_valid[122]` into tile 7. The top's hold
-  repair keeps 30 ps of setup, but its new cells' nets are not routed when
-  it times them. In the first build of Release 1.2 this left +13.7 ps behind
-  an over-sized delay cell, and the route stage now makes such cells
-  smaller on the extracted final wires. Delay added at the top costs more
+  In the release runs at 9c6d5e9 this sets flat hold at FF, +8.62 ps on
+  `act_in_data[105]` into the west activation register, a path that
+  crosses no tile and that the top's sign-off reads at +10.2 ps or more.
+- The PE pins have a narrow window, since the tree reaches some tiles'
+  clock pins 20 to 30 ps after the others and flat timing reads the PE
+  inputs 4.4 to 7.1 ps and the PE outputs up to 13.3 ps worse than the top.
+  The top's route stage grows each PE pin's strip cell towards 18 ps (input)
+  or 24 ps (output) of hold at FF while its paths keep 30 ps of setup, and
+  the tile's 16 PE return valid inputs keep a hold budget 10 ps before its
+  mean clock arrival. In the release runs every path through a tile pin
+  reads +13.46 ps or more in flat timing, and the top's setup, +30.3 ps, is
+  set by `pe_dst_ready[126]` into tile 7. Delay added at the top costs more
   setup at SS than it gives hold at FF (record IR 01).
+- Sign-off picks the reference register of the port budgets at each corner
+  in a session of its own, and the flow picks one register for both
+  corners, so the tile's hold at FF at sign-off can differ from the flow's
+  by a few ps on an input. With the SLVT cells of the late clock gates it
+  read +8.13 ps against the flow's +9.02 ps (`bcast_coord[243]`), above
+  Release 1.1's +7.4 ps (record IR 01).
+- The ECO stage's first hold pass, which keeps 80 ps of setup as the route
+  stage's does, has not run, since no late change is pending.
 - The project's scan chain trace once passed BUF, HB and INV cells only. A
   scan input that the placement stage's setup repair had put behind a
   CKINVDC cell, which synthesis uses as an inverter, and a new inverter
@@ -312,10 +339,12 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   parts the stream input and the west broadcast near the root although both
   sit at the spine's centre. A trunk built by script reached the tile pins
   within 8 ps but no sooner, and the builder did not then balance the spine
-  against it (record Clock 02). Tile 0, at the west end, gets its clock pin
-  last: 201.9 ps at FF against 175.2 to 197.4 ps at the others in the
-  release runs at d21358e; at 7c859d0 and 7351bf4 tiles 0 and 7 get it
-  last (231.8 and 237.9 ps at SS against 211.9 to 221.3 ps, `make census`).
+  against it (record Clock 02). The tiles' clock pins are reached up to
+  30 ps apart, and which tiles come last follows the tree that each build's
+  timing-driven placement gives: tiles 0 and 7 at 7351bf4, tiles 6, 0 and 5
+  at 9c6d5e9 (253.9, 249.9 and 249.8 ps at SS without derates, against
+  231.2 to 244.3 ps). The top's mean latency moves with it, from 372.6 to
+  390.0 ps between those two builds.
 - The bench's twelve runs took 39.5 s of simulation in run tile-19-eco,
   against the 40 s that the sign-off asks for, and 41 s in an earlier CI
   check; the figure moves with the machine's load. The minimum
