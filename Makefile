@@ -169,6 +169,11 @@ ir-alignment: $(BUILD)/$(TOP)/$(TOP).bumps.toml
 
 congestion: $(BUILD)/$(TOP)/congestion.png
 
+# The clock trunk alone, its cells and nets over the tiles' outlines
+$(BUILD)/$(TOP)/trunk.png: export PICTURE_KEEP := ^(clk_trunk|clkbuf_trunk|clk$$)
+$(BUILD)/$(TOP)/trunk.png: $(BUILD)/$(TOP)/final.odb flow/common/picture.tcl
+	$(call picture,$(BUILD)/$(TOP)/final.def,$@,$(call block_lefs,$(TOP)))
+
 # Drop maps of the sign-off runs: the tile, the top at the nominal bump map
 # and at each moved map, on one scale a level so that releases compare
 MAP_DIR := $(BUILD)/maps
@@ -185,7 +190,7 @@ drop-maps:
 	done; exit $$status
 
 ifeq ($(LEVEL),$(TOP))
-final: $(BUILD)/$(TOP)/$(TOP).bumps.toml $(BUILD)/$(TOP)/congestion.png
+final: $(BUILD)/$(TOP)/$(TOP).bumps.toml $(BUILD)/$(TOP)/congestion.png $(BUILD)/$(TOP)/trunk.png
 endif
 
 # ----------------------------------------------------------------------------
