@@ -13,7 +13,13 @@ set trunk_spine_cell BUFx12f_ASAP7_75t_SL
 set trunk_span       140.0
 set trunk_root_y     0.5
 set trunk_level_y    {1.0 16.0}
-set trunk_tap_y      46.1
+# The tile taps stand 15 um below the tile pins, halfway up the spine, so
+# that each eighth point's branches run at a height of their own and each
+# tap reaches its pin by one straight wire. With the taps at the pins
+# (y = 46.1 um), those branches ran along the spine's top edge among the PE
+# ports' wires, detoured round them, and took 22 to 28 ps from one tap to
+# the next at sign-off; here 14 to 15 ps (record Clock 03, build b13).
+set trunk_tap_y      31.0
 set trunk_spine_dy   1.08
 
 # Centre of an instance in um
@@ -112,7 +118,7 @@ proc trunk_link {name net x_from y_from x_to y_to master_name} {
 # A node at x, y serving the pins (a list of {x iterm tile}), whose output
 # net is net. Each level of nodes has a height of its own in
 # trunk_level_y, so that no two levels run side by side along the spine.
-# A tile's tap buffer stands under its pin and drives the pin alone.
+# A tile's tap buffer stands below its pin and drives the pin alone.
 proc trunk_node {name net x y pins depth} {
   global trunk_cell trunk_tap_cell trunk_tap_y trunk_level_y
   set half [expr {[llength $pins] / 2}]
@@ -237,8 +243,13 @@ proc build_clock_trunk {clk_port} {
     puts [format "trunk tap %-22s x %8.3f  spine sinks %5d" $tile [lindex $pin 0] $count]
   }
   puts "trunk cells: [llength $::trunk_cells]"
-  # Double spacing on the trunk's nets, against coupling
-  create_ndr -name trunk_ndr -spacing *2
+  # Four times the spacing on the trunk's nets, which leaves two free M6
+  # or M7 tracks on each side, against coupling. Double spacing, which
+  # leaves one, read the pins 5.2 ps apart at sign-off against 4.2 ps
+  # (builds b12 and b13); six times read 9.9 ps, where the router detoured
+  # round the blocked tracks (b11). M6 and M7 allow no width between 0.032
+  # and 0.16 um.
+  create_ndr -name trunk_ndr -spacing *4
   return $taps
 }
 

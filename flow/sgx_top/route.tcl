@@ -204,68 +204,12 @@ global_connect
 check_placement -verbose
 
 global_route -end_incremental
-detailed_route -output_drc $report_dir/drc_second.rpt
-
-# ----------------------------------------------------------------------------
-# Hold cells trimmed on the routed wires
-# ----------------------------------------------------------------------------
-# The hold repair keeps 30 ps of setup, but its new cells' nets are not yet
-# routed when it times them. On the top of record Release 03, pe_ret_valid[15] into
-# tile 0 read +13.7 ps of setup at sign-off behind an HB2xp67 of the repair
-# (44 ps at SS), with 29.1 ps of hold at FF to spare. The routed layout is
-# extracted again. On each end under 30 ps of setup, each delay cell of the
-# repair on its worst path is made one size smaller at a time, until the end
-# keeps 30 ps of setup or a path through the cell would fall under 30 ps of
-# hold at SS or 20 ps at FF. The FF floor is the repair's margin and about
-# 8 ps by which flat timing reads the PE return inputs worse than the top
-# does with the tile's views (the budgets' reference and the views'
-# parasitics). A smaller cell keeps the larger one's place.
-read_open_extraction route_trim
-global_route -start_incremental
-set hold_sizes {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set trimmed 0
-foreach path [find_timing_paths -path_delay max -corner ss -slack_max 30 \
-                -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-  set end [get_property $path endpoint]
-  foreach point [get_property $path points] {
-    set pin_name [get_full_name [get_property $point pin]]
-    if {![regexp {^(hold[^/]*)/Y$} $pin_name -> cell]} {
-      continue
-    }
-    set master [get_property [get_cells $cell] ref_name]
-    if {![regexp {^(HB\d+xp67)_ASAP7_75t_(\w+)$} $master -> size vt]} {
-      continue
-    }
-    set index [lsearch $hold_sizes $size]
-    while {$index > 0 && [pin_slack $end max ss] < 30} {
-      incr index -1
-      set smaller [lindex $hold_sizes $index]_ASAP7_75t_$vt
-      set kept    [get_property [get_cells $cell] ref_name]
-      replace_cell $cell $smaller
-      set output [get_pins $cell/Y]
-      if {[pin_slack $output min ss] < 30 || [pin_slack $output min ff] < 20} {
-        replace_cell $cell $kept
-        break
-      }
-      incr trimmed
-    }
-    if {[get_property [get_cells $cell] ref_name] ne $master} {
-      set output [get_pins $cell/Y]
-      puts [format "hold trim: %s %s to %s, hold %.2f ps at SS and %.2f at FF, setup %.2f ps at %s" \
-              $cell $master [get_property [get_cells $cell] ref_name] \
-              [pin_slack $output min ss] [pin_slack $output min ff] \
-              [pin_slack $end max ss] [get_full_name $end]]
-    }
-  }
-}
-puts "hold cell steps trimmed: $trimmed"
-
-# A smaller cell leaves a gap of a site or two beside it, filled again.
-filler_placement -prefix trim_fill_ $fill_cells
-global_connect
-check_placement -verbose
-global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt
+
+# The trim of Release 1.2, which made the repair's delay cells smaller on
+# routed ends under 30 ps of setup, is gone: in the ten trunk builds of
+# record Clock 03 it trimmed no cell, since no routed end fell under 30 ps
+# of setup behind a delay cell once the tile pins were reached together.
 
 # Worst slacks on the final wires, for the record of the floors above
 read_open_extraction route_final
