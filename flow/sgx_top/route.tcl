@@ -207,9 +207,8 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt
 
 # The trim of Release 1.2, which made the repair's delay cells smaller on
-# routed ends under 30 ps of setup, is gone: in the ten trunk builds of
-# record Clock 03 it trimmed no cell, since no routed end fell under 30 ps
-# of setup behind a delay cell once the tile pins were reached together.
+# routed ends under 30 ps of setup, is gone: in the fourteen trunk builds of
+# record Clock 03 (b1 to b13 and dev) it made no cell smaller.
 
 # Worst slacks on the final wires, for the record of the floors above
 read_open_extraction route_final
