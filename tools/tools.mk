@@ -166,10 +166,8 @@ flat_timing = mkdir -p $(1) && \
   done; done; exit $$status
 
 # ----------------------------------------------------------------------------
-# Level figures: $(call level_figures,LEVELS,CORNERS,LOG_DIR,DEF)
+# Clock trunk of the top
 # ----------------------------------------------------------------------------
-# Each level and corner in a session of its own; DEF, if given, replaces the
-# level's routed layout.
 # $(call trunk_arrivals,OUT_DIR,PARASITICS,DEF): the top's tile clock pins,
 # each mode and corner in a session of its own
 trunk_arrivals = mkdir -p $(1) && status=0; \
@@ -181,6 +179,18 @@ trunk_arrivals = mkdir -p $(1) && status=0; \
     grep -q "^TRUNK ARRIVALS PASS $$mode $$corner" $$log || { grep -q '^TRUNK ARRIVALS FAIL' $$log || tail -5 $$log; status=1; }; \
   done; done; exit $$status
 
+# $(call trunk_cells,DB,SPEF,CORNER,LOG): arrivals at each trunk cell, a
+# diagnosis that the record of the trunk quotes, not a check
+trunk_cells = TRACE_DB=$(1) TRACE_SPEF=$(2) REPORT_CORNER=$(3) FLOW_LEVEL=$(TOP) \
+  FLOW_DIR=$(BUILD)/$(TOP) FLOW_SDC=constraints/$(TOP)_func.sdc \
+  $(LAYOUT_TOOL) -threads 1 -no_splash -exit scripts/trunk_cells.tcl > $(4) 2>&1 \
+  && grep '^clkbuf_trunk' $(4) || { tail -5 $(4); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Level figures: $(call level_figures,LEVELS,CORNERS,LOG_DIR,DEF)
+# ----------------------------------------------------------------------------
+# Each level and corner in a session of its own; DEF, if given, replaces the
+# level's routed layout.
 level_figures = mkdir -p $(3) && status=0; \
   for level in $(1); do for corner in $(2); do \
     log=$(3)/$${level}_$${corner}.log; \
