@@ -624,7 +624,7 @@ model-fault: FORCE
 # ----------------------------------------------------------------------------
 # Checks that the sign-off command leaves to the project, on the levels as
 # they were last built; a missing input fails them.
-.PHONY: flat-timing level-figures trunk-arrivals trunk-arrivals-fault signoff-scripts signoff-scripts-fault
+.PHONY: flat-timing level-figures trunk-arrivals trunk-cells trunk-arrivals-fault signoff-scripts signoff-scripts-fault
 
 FAULT_DIR := $(BUILD)/scripts-fault
 final_def  = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/route.def)
@@ -645,6 +645,14 @@ level-figures:
 # fault case weakens tile 7's tap buffer in a copy of the layout.
 trunk-arrivals:
 	@$(call trunk_arrivals,$(BUILD)/trunk_arrivals,$(FLAT_PARASITICS),)
+
+# Arrivals at each cell of the trunk on sign-off's parasitics, at SS and FF:
+# a diagnosis for the record, not a check
+trunk-cells:
+	@mkdir -p $(BUILD)/trunk_arrivals; for corner in ss ff; do \
+	  spef=$(SIGNOFF_DIR)/$(TOP)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	  $(call trunk_cells,$(BUILD)/$(TOP)/final.odb,$$spef,$$corner,$(BUILD)/trunk_arrivals/cells_$$corner.log) || exit 1; \
+	done
 
 trunk-arrivals-fault: FORCE
 	@rm -rf $(FAULT_DIR)/trunk; mkdir -p $(FAULT_DIR)/trunk; \
