@@ -47,19 +47,19 @@ sgx_top,bench_lane_busy_min_pct,99.11
 sgx_top,bench_port_busy_min_pct,99.01
 sgx_top,bench_window_end_ns,7998.7
 sgx_top,bench_window_start_ns,7054.2
-sgx_top,cell_area_um2,4636.56
+sgx_top,cell_area_um2,4614.05
 sgx_top,core_area_um2,145042
 sgx_top,die_area_um2,146320
 sgx_top,excepted_endpoints,360
 sgx_top,exceptions,10
-sgx_top,hold_slack_ns,0.010202
+sgx_top,hold_slack_ns,0.010476
 sgx_top,max_delays_ns,0.937
 sgx_top,period_ns,0.937
-sgx_top,power_mw,149.928
-sgx_top,setup_slack_ns,0.030325
+sgx_top,power_mw,149.943
+sgx_top,setup_slack_ns,0.032901
 sgx_top,synth_cells,14897
 sgx_top,timed_endpoints,44944
-sgx_top,wire_length_um,1.05012e+06
+sgx_top,wire_length_um,1.05153e+06
 sgx_top_eco,bench_cycles,9908
 sgx_top_eco,bench_dst_latency_max_cycles,7
 sgx_top_eco,bench_equal_gather_per_cycle,1.999
