@@ -90,6 +90,13 @@ tile-30-release         2026-12-24  9c6d5e9      tile    release      +89.1   0 
 top-22-release          2026-12-24  9c6d5e9      top     release      +30.3   0       +10.2  -            0     4,637   34,627
 clock-03 dev            2026-12-24  e2d195e + t  top     final        +20.8   0       +8.1   -            0     -       36,216
 clock-03 dev sign-off   2026-12-24  e2d195e + t  top     slack        +41.7   0       +10.0  -            -     -       -
+clock-03 b13            2026-12-24  fed5c71      top     final        +17.9   0       +10.2  -            0     -       34,744
+clock-03 b13 sign-off   2026-12-24  fed5c71      top     slack        +32.9   0       +10.5  -            -     -       -
+clock-03 b18 sign-off   2026-12-24  fed5c71 + t  top     slack        +41.6   0       +8.7   -            -     -       -
+tile-31-signoff         2026-12-24  4705a37      tile    sign-off     +89.1   0       +8.1   -            0     5,834   35,411
+top-23-signoff          2026-12-24  4705a37      top     sign-off     +32.9   0       +10.5  -            0     4,614   34,744
+tile-32-release         2026-12-24  541fe4f      tile    release      +89.1   0       +8.1   -            0     5,834   35,411
+top-24-release          2026-12-24  541fe4f      top     release      +32.9   0       +10.5  -            0     4,614   34,744
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -108,7 +115,12 @@ tile-29-signoff to top-22-release add the tile's two hold passes, its late
 clock gates in SLVT and its register delay cells, and the top's grown strip
 cells, and are the third build (record Release 05). Runs clock-03 dev are the top with the clock trunk of record Clock 03 on
 the Release 1.2 tile, where the working tree held that record's flow, and
-its sign-off row is sign-off's slack check alone. The trial runs of
+its sign-off row is sign-off's slack check alone. Run clock-03 b13 is the
+top with the tile taps halfway up the spine, whose layout ``make final``
+gives at fed5c71, and clock-03 b18 the same flow without grown strip cells
+on the tile without its valid-input budget. Runs tile-31-signoff to
+top-24-release are Release 1.3 (record Release 06), whose tile is that of
+Release 1.2. The trial runs of
 record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, n2, g1, g2, s1, v1 and A
 to I2) stand in that record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought
