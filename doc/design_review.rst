@@ -897,3 +897,14 @@ extracted figures, the trunk's drop, the trunk cells' moves from their
 points, and what the tree builder does with an empty net list were not
 checked, and the derate figures of finding 2 are estimates from the
 trial's stage delays.
+
+The builds that followed the review changed two points of the plan that
+it took as given (record Clock 03, Sections 2 and 3). The tile taps stand
+halfway up the spine, 15 um below their pins, since the eighth points'
+branches along the spine's top edge detoured among the PE ports' wires;
+finding 5's column of cells under each tile pin therefore now stands at
+y = 31 um, out of the spine's top 10 um that the finding names, and the
+release's drop check judges it. The trunk's nets keep four times the least
+spacing, not two. The trim of the repair's cells after routing, which made
+no cell smaller in any trunk build, is removed. Finding 4 stands: the taps'
+means are still not measured again after routing.

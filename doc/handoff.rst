@@ -11,7 +11,7 @@ Salvia-SGX Hand-off
 
 The hand-off holds the tile ``sgx_tile`` and the top ``sgx_top`` each in a
 folder of its own, ``BUILD/handoff/sgx_tile`` and ``BUILD/handoff/sgx_top``.
-It is built by ``make handoff`` and is never committed. For Release 1.2 it
+It is built by ``make handoff`` and is never committed. For Release 1.3 it
 holds both levels as the flow builds them from the RTL, with the power and
 drop of their sign-off runs. The files of each level are given in the following table, where
 LEVEL stands for the level's name.
@@ -106,7 +106,7 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of runs tile-30-release and top-22-release, and of the bump
+The figures of runs tile-32-release and top-24-release, and of the bump
 alignment runs of the same ``make release``, are given in the following
 table. The sums are those of the top's ``IR_SUMMARY.txt`` in the hand-off
 that ``make handoff`` built from the release, rail by rail.
@@ -115,14 +115,15 @@ that ``make handoff`` built from the release, rail by rail.
 Figure                                 Drop
 =====================================  =================================
 Tile, worst drop at the virus power    0.169% (VDD), 0.185% (VSS)
-Top, nominal bump map                  0.741% (VDD), 0.803% (VSS)
+Top, nominal bump map                  0.742% (VDD), 0.803% (VSS)
 Top, worst of five bump maps           0.843% (VDD, map moved 25 um in y),
                                        0.824% (VSS, map moved 12.5 um in x)
 Sum at 1.25 times the virus power      1.265% (VDD), 1.261% (VSS)
 =====================================  =================================
 
-The power at the virus was 16.82 mW for the tile and 149.93 mW for the top
-with its eight tiles, of which 15.39 mW is the top's own.
+The power at the virus was 16.82 mW for the tile and 149.94 mW for the top
+with its eight tiles, of which 15.40 mW is the top's own (2.37 mW of it in
+its clock tree and trunk).
 
 4 Read-back
 ===========

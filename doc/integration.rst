@@ -12,11 +12,13 @@ Salvia-SGX Integration
 1.1 Outline
 -----------
 
-This document describes Release 1.2. Both levels are built by the flow from
+This document describes Release 1.3. Both levels are built by the flow from
 RTL that holds the counter clear of Release 1.1 (Section 5): a write to a
 tile's ``serialized_beats`` or ``pass_ends`` clears that counter. Release
-1.2 changes the supply grids and the places of the clock cells of both
-levels, to clear the drop hot spots that stood on the clock trees. The
+1.2 changed the supply grids and the places of the clock cells of both
+levels, to clear the drop hot spots that stood on the clock trees. Release
+1.3 keeps the tile of Release 1.2 and gives the top a clock trunk that
+reaches the eight tile clock pins together (Section 3.2). The
 outline, the pins and their places are those of Release 1.1, which
 ``make pin-check`` compares with a manifest of the Release 1.1 layouts.
 
@@ -24,8 +26,8 @@ Salvia-SGX is delivered as one hardened block, the top ``sgx_top``. It holds
 eight placements of the hardened tile ``sgx_tile`` in one row, unmirrored,
 over a spine of the top's own logic, with a strip of port buffers along the
 north edge. The outline is frozen. Its dimensions, set by the layout scripts
-and read back from the final layouts of runs tile-30-release and
-top-22-release (Runs, Section 1), are given in the following table. The
+and read back from the final layouts of runs tile-32-release and
+top-24-release (Runs, Section 1), are given in the following table. The
 origin is the south-west corner of the die.
 
 .. list-table::
@@ -82,7 +84,7 @@ on M3 (0.018 um wide) or M5 (0.024 um wide), except the activation pins on
 M6. Within a row, neighbouring pins take the two layers in turn on a slot of
 0.072 um, so pins of one layer stand 0.144 um apart. The top has no supply
 pins (Section 2). The pin groups of the top are given in the following table,
-as placed in the final layout of run top-22-release, equal to those of
+as placed in the final layout of run top-24-release, equal to those of
 Release 1.1.
 
 .. list-table::
@@ -129,7 +131,7 @@ before any tile pin.
 The tile's pins follow the data flow inside it. Port p of the PE edge and
 lane i of the broadcast sit over the sixteenth of the width that holds that
 port or lane. The pin groups of the tile are given in the following table,
-from the abstract of run tile-30-release, equal to that of Release 1.1.
+from the abstract of run tile-32-release, equal to that of Release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -295,35 +297,35 @@ following table.
    * - Tile power at the virus
      - 16.82 mW
      - none
-     - tile-30-release
+     - tile-32-release
    * - Top power at the virus, tiles included
-     - 149.93 mW
+     - 149.94 mW
      - none
-     - top-22-release
+     - top-24-release
    * - Tile drop, VDD and VSS
      - 0.169%, 0.185%
      - 0.8%
-     - tile-30-release
+     - tile-32-release
    * - Top drop at the nominal map, VDD and VSS
-     - 0.741%, 0.803%
+     - 0.742%, 0.803%
      - 1.6%
-     - top-22-release
+     - top-24-release
    * - Top drop, map moved 12.5 um in y, worse rail
      - 0.820%
      - 1.6%
-     - IR alignment of top-22-release
+     - IR alignment of top-24-release
    * - Top drop, map moved 25 um in y, worse rail
      - 0.843%
      - 1.6%
-     - IR alignment of top-22-release
+     - IR alignment of top-24-release
    * - Top drop, map moved 37.5 um in y, worse rail
      - 0.799%
      - 1.6%
-     - IR alignment of top-22-release
+     - IR alignment of top-24-release
    * - Top drop, map moved 12.5 um in x, worse rail
      - 0.824%
      - 1.6%
-     - IR alignment of top-22-release
+     - IR alignment of top-24-release
    * - Sum at 1.25 times the virus power, VDD and VSS
      - (0.169% + 0.843%) x 1.25 = 1.26%, (0.185% + 0.824%) x 1.25 = 1.26%
      - 3%
@@ -371,7 +373,7 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes, with
 derates of 0.95 (early) and 1.05 (late). Inside the top, the tree of ``clk``
 drives the clock pin of each tile, and each tile's own tree continues from
 it. The trees of both levels are built of SLVT clock buffers alone. The
-top's own registers receive ``clk`` 390.0 ps after the clock pin on average
+top's own registers receive ``clk`` 341.2 ps after the clock pin on average
 at SS (Section 3.2). The input and output delays of the block are measured
 with ``BUFx4_ASAP7_75t_L`` driving each input and 4 fF on each output.
 
@@ -399,41 +401,41 @@ the block's clock pin.
      - 146.6
      - 113.4
      - 96.3
-     - tile-30-release
+     - tile-32-release
    * - tile ``clk``
      - Largest offset of the 3,752 port registers
      - 9.3
      - 8.6
      - 8.4
-     - tile-30-release
+     - tile-32-release
    * - top ``clk``
      - Mean arrival at the top's registers
-     - 386.0
-     - 312.7
-     - 275.0
-     - top-22-release
+     - 346.6
+     - 278.3
+     - 242.9
+     - top-24-release
    * - top ``clk``
      - Largest offset of the 1,397 port registers
-     - 13.0
-     - 8.7
-     - 8.5
-     - top-22-release
+     - 8.1
+     - 6.5
+     - 7.6
+     - top-24-release
    * - top ``reg_clk``
      - Mean arrival at the registers
-     - 78.9
-     - 60.3
-     - 50.5
-     - top-22-release
+     - 75.7
+     - 57.4
+     - 47.5
+     - top-24-release
    * - top ``reg_clk``
      - Largest offset of the 44 port registers
-     - 4.0
-     - 1.9
-     - 1.0
-     - top-22-release
+     - 2.6
+     - 2.0
+     - 2.0
+     - top-24-release
 
 The project's level figures give the tree alone, without derates, over each
 level's own registers. They are given in the following table in ps, from the
-``make release`` of runs tile-30-release and top-22-release (Salvia-SGX
+``make release`` of runs tile-32-release and top-24-release (Salvia-SGX
 Sign-off Scripts, Section 4).
 
 .. list-table::
@@ -453,17 +455,87 @@ Sign-off Scripts, Section 4).
      - 100.5
      - 18.6
    * - top ``clk``
-     - 390.0
-     - 400.3
-     - 30.4
-     - 275.1
-     - 19.6
+     - 341.2
+     - 353.0
+     - 25.1
+     - 236.4
+     - 20.6
    * - top ``reg_clk``
-     - 81.6
-     - 83.1
-     - 6.8
-     - 51.9
-     - 2.3
+     - 78.7
+     - 81.7
+     - 5.9
+     - 49.0
+     - 3.7
+
+Inside the top, ``clk`` reaches the eight tile clock pins through a trunk
+with the same cells and lengths to each (Salvia-SGX Specification, Section
+13.1). The arrivals at the tile pins, late rising and without derates, on
+the sign-off run's parasitics, as ``make trunk-arrivals`` read them in the
+``make signoff`` before the release runs (the same layouts), are given in
+the following table in ps. They are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Tile
+     - Pin at SS
+     - Slew at SS
+     - Pin at FF
+     - Slew at FF
+   * - ``g_tile[0]``
+     - 212.1
+     - 19.4
+     - 153.9
+     - 14.5
+   * - ``g_tile[1]``
+     - 211.1
+     - 19.2
+     - 152.9
+     - 14.1
+   * - ``g_tile[2]``
+     - 213.3
+     - 19.8
+     - 155.0
+     - 14.8
+   * - ``g_tile[3]``
+     - 212.8
+     - 19.3
+     - 154.4
+     - 14.2
+   * - ``g_tile[4]``
+     - 209.6
+     - 19.1
+     - 152.2
+     - 14.1
+   * - ``g_tile[5]``
+     - 209.6
+     - 19.2
+     - 152.2
+     - 14.1
+   * - ``g_tile[6]``
+     - 209.9
+     - 19.1
+     - 152.5
+     - 14.0
+   * - ``g_tile[7]``
+     - 209.1
+     - 18.8
+     - 151.7
+     - 13.9
+   * - Mean, spread
+     - 210.9, 4.2
+     -
+     - 153.1, 3.3
+     -
+
+The block's insertion delay from its ``clk`` pin is thus about 211 ps to
+the tile pins and, with the tile's own mean of the first table, about
+357 ps at SS (153 + 96 = 249 ps at FF) to the tiles' registers, against
+346.6 ps at SS (242.9 ps at FF) to the top's own. A top built on other tile
+views moved the pins by up to 3.3 ps on sign-off's parasitics (record
+Clock 03, build bt), so the pin figures hold to a few ps for this layout
+only.
 
 The sign-off of the top counts the mean arrival over the top's own registers
 only. The flat timing of both levels counts it over all registers of the
@@ -781,7 +853,7 @@ output, so the data is inverted at every flop of a chain.
 
 The chain lengths are given in the following table. They come from tracing
 the final netlists in the scan shift check of the ``make release`` of runs
-tile-30-release and top-22-release, which shifted every chain clean.
+tile-32-release and top-24-release, which shifted every chain clean.
 
 .. list-table::
    :header-rows: 1
@@ -895,17 +967,19 @@ the items given in the following table.
 
 The timing of the layouts is given in the following table in ps. The flat
 figures come from timing both levels' netlists and the sign-off runs'
-parasitics together in the same ``make release``. The flat hold at FF is
-+8.62 ps, on an activation input of the top (``act_in_data[105]``), which
-flat timing counts from an earlier reference (Section 3.2). Every path
-through a tile pin reads +13.46 ps or more there. The top's strip cells
-grow towards the hold that flat timing needs at the PE pins, and the tile
-takes a hold budget 10 ps before its mean arrival at its 16
-``pe_ret_valid`` inputs, since the top reaches some tiles' clock pins last;
-without it the first release runs of Release 1.2 read -4.94 ps there. The
-top's worst setup, +30.3 ps, is on ``pe_dst_ready[126]`` into tile 7. At
-the PE pins each picosecond of delay added at the top costs more setup at
-SS than it gives hold at FF.
+parasitics together in the ``make signoff`` before the release runs, on the
+same layouts. The flat hold at FF is +8.17 ps in shift mode (+9.66 ps in
+functional mode), on a PE return input (``pe_ret_coord[1836]`` into tile 7),
+which flat timing reads about 5 ps worse than the top's sign-off with the
+tile's views. The top's strip cells grow towards the hold that flat timing
+needs at the PE pins, and the tile takes a hold budget 10 ps before its
+mean arrival at its 16 ``pe_ret_valid`` inputs; without both, the top's
+repair put 1,133 delay cells on the PE return inputs (record Clock 03,
+build b18). The flat setup, +34.61 ps, is on ``pe_dst_ready[46]`` into
+tile 2 behind its strip cell grown to HB4xp67, which the top's sign-off
+reads at +43.1 ps; the top's own worst setup, +32.9 ps, is on
+``stream_valid[4]`` into the stream input's clock gate. At the PE pins each picosecond
+of delay added at the top costs more setup at SS than it gives hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -920,17 +994,17 @@ SS than it gives hold at FF.
      - +89.1
      - +25.2
      - +8.1
-     - tile-30-release
+     - tile-32-release
    * - Top
-     - +30.3
-     - +30.1
-     - +10.2
-     - top-22-release
+     - +32.9
+     - +30.0
+     - +10.5
+     - top-24-release
    * - Flat, both levels
-     - +40.57
+     - +34.61
      - +25.16
-     - +8.62
-     - flat timing of tile-30-release and top-22-release
+     - +8.17
+     - flat timing of make signoff at 4705a37
 
 The cell counts are given in the following table.
 
@@ -945,25 +1019,24 @@ The cell counts are given in the following table.
    * - Cells after synthesis
      - 30,730
      - 14,897
-     - tile-30-release, top-22-release
+     - tile-32-release, top-24-release
    * - Placed cells
      - 35,411
-     - 34,627
-     - tile-30-release, top-22-release
+     - 34,744
+     - tile-32-release, top-24-release
    * - Hold delay cells
      - 1,554
-     - 1,194
-     - tile-30-release, top-22-release
+     - 1,182
+     - tile-32-release, top-24-release
    * - SLVT share
      - 1.70%
-     - 4.41%
-     - level figures of tile-30-release and top-22-release
+     - 4.39%
+     - level figures of tile-32-release and top-24-release
 
 Placed cells leave out taps, fill and decap, and at the top the tile
 instances. The hold delay cells are those that the hold repair added. The
-4,370 delay cells of the top's port strip (Section 1.1), 4,352 on PE
-inputs and 18 on grown PE outputs, are counted as placed cells but not as
-hold delay cells.
+4,369 delay cells (HB1xp67 to HB4xp67) of the top's port strip (Section
+1.1) are counted as placed cells but not as hold delay cells.
 
 9 Not checked
 =============

@@ -623,7 +623,8 @@ y = 47.52 um, at x = 67.4 + 134.352k um, and the ``clk`` pin lies at the
 south edge at x = 537.3 um. Every node of the trunk stands at the middle of
 the pins that it serves, so every path from the pin to a tile has the same
 cells and the same lengths: 470.4 um along the spine and 45.6 um up to the
-tile. The levels are given in the following table.
+tile. The levels are given in the following table; the figures are the
+cells' centres.
 
 .. list-table::
    :header-rows: 1
@@ -657,22 +658,28 @@ tile. The levels are given in the following table.
    * - tile tap
      - ``BUFx12f``
      - under each tile pin
-     - 46
-     - the tile's ``clk`` pin alone
+     - 31
+     - the tile's ``clk`` pin alone, 15 um above
 
 The root's branches and the quarter points run in the spine's bottom rows,
 the quarter points' branches 15 um higher and the eighth points' branches
-along the spine's top, so that no two levels of the trunk run side by side
+halfway up the spine, so that no two levels of the trunk run side by side
 along the spine, and the rise to the tiles is shared out among them at no
 extra length. With the quarter points' branches in the bottom rows too, the
 inner branch lay beside the repeater's wire, and sign-off's extraction,
-which keeps coupling, read the inner tiles 7 ps after the outer ones. The script finds the pins by query,
-places each cell on the free site nearest its point and fixes it there, and
-the placer's cells are then legalized around the trunk. The trunk's nets
-have a non-default rule of double spacing and single width (double width
-loaded the builder's long branches more than it cut their resistance), and
-the router keeps them on M6 and M7, with the nets of one level matched in
-length to 1 um.
+which keeps coupling, read the inner tiles 7 ps after the outer ones. With
+the tile taps at the pins, the eighth points' branches ran along the
+spine's top edge among the PE ports' wires and detoured round them, and
+their delay varied by 6 ps from tap to tap at sign-off; from taps halfway
+up, each tap reaches its pin by one straight wire (record Clock 03). The
+script finds the pins by query, places each cell on the free site nearest
+its point and fixes it there, and the placer's cells are then legalized
+around the trunk. The trunk's nets have a non-default rule of four times
+the least spacing, which leaves two free tracks on each side, and single
+width: the kit's M6 and M7 allow no width between 0.032 and 0.16 um, and
+double-width nets read more coupling and the same resistance at sign-off.
+The router keeps the nets on M6 and M7, with the nets of one level matched
+in length to 1 um.
 
 The spine's own ``clk`` sinks, the flops and clock gates of the stream
 input, the broadcast stages, the merge tree, the activation stages and the
@@ -700,11 +707,15 @@ which is cell delay alone, scales with the tiles' own trees. The expected
 arrival at the tile pins follows from the stage delays on the flow's
 extracted wires at SS: about 28 ps for the root, 50 to 55 ps for each of the
 three stages of 134 um and about 25 ps for the tile tap, some 205 ps, and so
-about 355 ps at the registers of the tiles and of the spine. Sign-off's
-extraction reads the pins about 11 ps later. The ``make trunk-arrivals``
-check reads the eight pins' arrivals in both modes at SS and at FF, on
-sign-off's parasitics in a full sign-off, and fails where they lie more than
-5 ps apart.
+about 355 ps at the registers of the tiles and of the spine. Build b13 of
+record Clock 03, the layout of this flow, read the pins at 197.5 to
+199.2 ps on the flow's extraction and the top's registers at 341.2 ps on
+the mean; sign-off's extraction reads the pins about 12 ps later. The
+``make trunk-arrivals`` check reads the eight pins' arrivals in both modes
+at SS and at FF, on sign-off's parasitics in a full sign-off, and fails
+where they lie more than 5 ps apart. In the sign-off of Release 1.3 they
+lay 209.1 to 213.3 ps at SS and 151.7 to 155.0 ps at FF, 4.2 and 3.3 ps
+apart (Salvia-SGX Integration, Section 3.2).
 
 14 Floorplan
 ============
@@ -723,8 +734,9 @@ outline grew to a die of 124.416 x 83.430 um (10,380 um\ :sup:`2`) with a
 core of 123.552 x 82.350 um (10,175 um\ :sup:`2`), 51.9% utilized at the
 floorplan. The clock tree and the hold repair bring the routed tile to
 57.3%. These are the frozen outline's figures, measured by the tile's whole
-sign-off in run tile-30-release (Runs, Section 1) of Release 1.2, whose
-outline and pins equal those of Release 1.0 and 1.1.
+sign-off in run tile-31-signoff (Runs, Section 1) of Release 1.3, whose tile
+is that of Release 1.2, and whose outline and pins equal those of Release
+1.0 and 1.1.
 
 The forward path runs from south to north in bands. The beat FIFO and route
 setup lie along the south edge under the ``bcast_*`` pins, followed by the
@@ -921,7 +933,7 @@ The budgets are given in the following table.
      - About 30,800 synthesized and 36,700 placed (Section 17.1); the
        plan's estimate was 28,000, against a limit of 56,000
    * - Top cells of its own
-     - About 14,900 synthesized and 40,600 placed (Section 17.1); the plan's
+     - About 14,900 synthesized and 39,300 placed (Section 17.1); the plan's
        estimate was 16,000, against a limit of 32,000
    * - Core period at SS
      - 937 ps with 28 ps uncertainty and 5% OCV
@@ -986,8 +998,8 @@ trial synthesis decides the outline.
 -----------------
 
 The plan estimated 28,000 cells for the tile and 16,000 for the top's own
-logic, about 240,000 placed cells in all. The layouts of Release 1.2 (record
-Release 05) hold the cells in the following table, counted by ``make census``
+logic, about 240,000 placed cells in all. The layouts of Release 1.3 (record
+Release 06; the tile is that of Release 1.2) hold the cells in the following table, counted by ``make census``
 on each level's final database, without fill and decap.
 
 .. list-table::
@@ -1000,8 +1012,8 @@ on each level's final database, without fill and decap.
      - All levels
    * - Logic from synthesis
      - 20,470
-     - 8,576
-     - 172,336
+     - 8,591
+     - 172,351
    * - Scan flops
      - 9,541
      - 5,425
@@ -1024,24 +1036,24 @@ on each level's final database, without fill and decap.
      - 56
    * - Clock buffers
      - 121
-     - 252
-     - 1,220
+     - 333
+     - 1,301
    * - Hold delay cells
      - 1,554
-     - 1,194
-     - 13,626
+     - 1,182
+     - 13,614
    * - Repair buffers and rebuilt logic
      - 1,882
-     - 10,254
-     - 25,310
+     - 10,287
+     - 25,343
    * - Placed cells
      - 36,635
-     - 39,154
-     - 332,234
+     - 39,271
+     - 332,351
    * - Placed cells without taps
      - 35,411
-     - 34,627
-     - 317,915
+     - 34,744
+     - 318,032
    * - Cells from synthesis
      - 30,730
      - 14,905
@@ -1061,13 +1073,14 @@ the 7,680 buffers of the port strip, one for each PE pin of the tiles, and
 1,173 more at its own ports. Its rows span 1,074 um, and their taps are
 4,527 cells. The broadcast, the merge tree and the activation bus run up to
 490 um along the spine, and repair buffers them with about 10,300 cells,
-which is most of the difference. The hold steps add 1,194 delay cells, most
-of them on the stream inputs, whose paths start at the mean clock arrival.
+which is most of the difference. The clock trunk and the spine's trees are
+333 buffers (Section 13.1). The hold steps add 1,182 delay cells, most of
+them on the stream inputs, whose paths start at the mean clock arrival.
 The PE buffers of the strip are themselves delay cells, grown where needed
 (Section 14), so the PE paths need no second cell.
 
 The planned size of the design is therefore about 36,600 placed cells in
-each tile and about 39,200 in the top, or about 332,000 placed cells in all
+each tile and about 39,300 in the top, or about 332,000 placed cells in all
 (318,000 without taps). Neither level was padded or cut to meet the earlier
 estimate.
 
