@@ -5,7 +5,7 @@ sparse inference accelerator, in ASAP7 at 1.067 GHz. It takes 16 compressed
 nonzeros per cycle from the stream buffer, multicasts each to at most one PE in
 each of eight PE groups, and merges the results of the 128 PEs into one sorted
 stream of two results per cycle. The tile `sgx_tile` (30,730 cells synthesized,
-36,635 placed with taps in run tile-30-release) is placed eight times under the top `sgx_top`, whose spine
+36,635 placed with taps in run tile-31-signoff) is placed eight times under the top `sgx_top`, whose spine
 carries the broadcast, the merge tree, the register port and two stages of the
 256-bit activation bus.
 
@@ -13,20 +13,92 @@ carries the broadcast, the merge tree, the register port and two stages of the
 
 ![Top layout](runs/img/sgx_top.png)
 
-## Clock trunk of the top (after Release 1.2, not yet released)
+![Top clock trunk alone](runs/img/sgx_top_trunk.png)
 
-The top's flow at this commit builds the `clk` tree from the pin to the
-eight tile pins as a scripted, mirrored binary tree (Specification, Section
-13.1; record Clock 03), in place of the tree builder's tree of Release 1.2.
-It therefore gives a top layout other than Release 1.2's, and Release 1.2
-is built from its own commit (9c6d5e9). The ECO start hashes name the top of
-this flow. Its build dev, with sign-off's slack check alone, read the tile
-pins 6.0 ps apart at SS and FF on sign-off's parasitics (5 ps asked, `make
-trunk-arrivals`, which `make signoff` runs), the top's mean latency at SS
-348.3 ps against 390.0 ps, skew 26.5 ps, setup +41.7 ps
-and hold +10.05 ps, with 1,244 top delay cells against 1,194. The full
-sign-off, flat timing, drop, power, the release and the hand-off have not
-run on it.
+## Release 1.3
+
+Release 1.3 gives the top a clock trunk designed from the floorplan. The
+top's flow builds the `clk` tree from the pin to the eight tile pins as a
+mirrored binary tree of BUFx12f stages with the same cells and lengths to
+every tile (Specification, Section 13.1; record Clock 03), where Release
+1.2 left it to the tree builder, which reached the tile pins 20 to 30 ps
+apart and put its latency where each build's placement led it. The spine's
+own registers hang on a spine tap beside each tile's tap, behind trees
+that the builder grows and a delay line that brings each tap's registers
+to the tile's. The tile taps stand halfway up the spine, so that each
+reaches its pin by one straight wire, and the trunk's nets keep four times
+the least spacing. The tile, the RTL, the bench, the outlines, ports and
+pin places are those of Release 1.2.
+
+The compensations for the spread were judged again (record Clock 03,
+Section 3). The trim of the repair's cells after routing made no cell
+smaller in any trunk build and is removed. The strip cell growth and the
+tile's hold budget on its PE return valid inputs stay, for the PE return
+inputs: without both (build b18) the top met +8.7 ps of hold at FF but
+took 1,133 single delay cells on `pe_ret_*` inputs and 2,388 in all,
+against 1,182, and the tile without its budget read setup +59.9 ps against
++83.8 ps. The hold pads at SS stay, for the scan links of the activation
+stage (+27.8 ps at SS without them, build b17).
+
+From a clean clone at 4705a37, `make signoff THREADS=14` gave SIGNOFF PASS
+for the tile (run tile-31-signoff) and the top (run top-23-signoff), and
+flat timing and every project check passed, `make trunk-arrivals` among
+them. `make release THREADS=14` at 541fe4f then gave SIGNOFF PASS for both
+under the release bars (runs tile-32-release and top-24-release), with
+every project check passing, found the final DEF files equal to the hashes
+in `eco/start.sha256`, and ended in `make release: PASS`; `make handoff`
+built and read back the hand-off (record Release 06). Six figures of the
+release's targets miss and stay open in `signoff/pending`. The tile's final DEF is byte-equal to
+Release 1.2's. To rebuild Release 1.3: make `build/` a link to an empty
+cache folder, run `make signoff THREADS=14`, commit `runs/signoff.csv` if
+it changed, then `make release THREADS=14` and `make handoff THREADS=4`.
+Release 1.2 stays buildable from 9c6d5e9 the same way.
+
+The placed total is 8 x 36,635 + 39,271 = 332,351 cells with taps, or
+318,032 without (Release 1.2: 332,234 and 317,915).
+
+The top's pictures in `runs/img` (`sgx_top.png`, the trunk alone in
+`sgx_top_trunk.png` and the congestion map `sgx_top_congestion.png`) are
+the ones that `make final` wrote, and the drop maps `drop-1.3-top-*` the
+ones that `make drop-maps` wrote, in the `make signoff` at 4705a37; the
+tile's picture and drop maps are those of Release 1.2, whose tile this
+release keeps unchanged.
+
+The figures of the release's targets for Release 1.2 (runs tile-30-release
+and top-22-release) and Release 1.3 (runs tile-31-signoff and
+top-23-signoff, and the flat timing, trunk arrivals, IR alignment and level
+figures of the same `make signoff`, with `make census` on its layouts, and
+builds b18 and bt of record Clock 03 where named) are given in the
+following table. Times are in ps.
+
+| Figure | Release 1.2 | Release 1.3 | Met |
+|---|---|---|---|
+| Tile clock pins apart at SS, FF, sign-off parasitics | 20 to 30 | 4.2, 3.3 | yes (5) |
+| Tile pins moved by other tile views (build bt) | - | up to 3.3 at SS, 1.5 on the flow's extraction | no (2) |
+| Top mean latency at SS | 390.0 | 341.2 | yes (390.0; goal 358.4 met) |
+| Flat hold at FF, func and shift | +8.62 | +9.66, +8.17 | no (10.05) |
+| Top hold at FF without the tile's budget and grown strip cells | +3.2 (record IR 01) | +8.7 (build b18) | yes (5) |
+| Hold delay cells in all (top's repair, grown strip cells) | 13,626 (1,194, 3,564) | 13,614 (1,182, 3,634) | yes |
+| Tile setup, hold at SS and FF | +89.1, +25.2, +8.1 | the same layout | yes |
+| Top setup, hold at SS and FF | +30.3, +30.1, +10.2 | +32.9, +30.0, +10.5 | hold at SS no (0.1) |
+| Flat setup at SS | +40.57 | +34.61 | no |
+| Top skew at SS | 30.4 | 25.1 | yes |
+| SLVT share, tile, top | 1.70%, 4.41% | 1.70%, 4.39% | yes (25%) |
+| Top drop, worst of five maps, VDD, VSS | 0.843%, 0.824% | 0.843%, 0.824% | yes |
+| Clock cell as the top's worst point | none | none | yes |
+| Top power at the virus | 149.93 mW | 149.94 mW | no (by 0.015 mW) |
+| Top clock power | 2.26 mW | 2.37 mW | - |
+
+The pins' spread of 4.2 ps is set by the root's west half, which sign-off's
+extraction reads 2 to 3 ps slower than its east half over the same length;
+a top built on other tile views moved the pins by up to 3.3 ps there, with
+other neighbouring wires. Flat hold at FF is set by the PE return inputs
+(`pe_ret_coord[1836]` into tile 7), which flat timing reads about 5 ps worse
+than the top's sign-off with the tile's views, and flat setup by
+`pe_dst_ready[46]` into tile 2 behind its strip cell grown to HB4xp67. The
+top's hold at SS is set by `reg_addr[3]` on `reg_clk`, which the trunk does
+not reach. The trunk's cells added 0.11 mW of clock power, and the rest of
+the top fell by 0.10 mW. These misses stand in `signoff/pending`.
 
 ## Release 1.2
 
@@ -167,34 +239,35 @@ clear of Release 1.1 is the one late change since, made as a patch.
 ## Targets and measured results
 
 Each figure names the run that made it (records in `runs/`). The release
-runs tile-30-release and top-22-release gave the same figures as runs
-tile-29-signoff and top-21-signoff of the `make signoff` before them, with
-the same layouts. The project's checks name the `make release` at
-9c6d5e9 that ran them.
+runs tile-32-release and top-24-release gave the same figures as runs
+tile-31-signoff and top-23-signoff of the `make signoff` before them, with
+the same layouts. The project's checks name the `make signoff` at 4705a37
+that ran them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, both modes | >= 0 | +89.1 ps | tile-30-release |
-| Tile hold at SS and FF | >= 0 | +8.1 ps (FF) | tile-30-release |
-| Top setup at SS, both modes | >= 0 | +30.3 ps | top-22-release |
-| Top hold at SS and FF | >= 0 | +10.2 ps (FF) | top-22-release |
-| Flat timing, both levels' netlists, both modes | >= 0 | setup +40.57 ps (func SS), hold +8.62 ps (FF) | make release at 9c6d5e9, flat timing |
-| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-30-release |
-| Top static IR drop, nominal bump map | 1.6% per rail | VDD 0.74%, VSS 0.80% | top-22-release |
-| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.74% to 0.84%, VSS 0.80% to 0.82% | make release at 9c6d5e9, IR alignment |
+| Tile setup at SS, both modes | >= 0 | +89.1 ps | tile-31-signoff |
+| Tile hold at SS and FF | >= 0 | +8.1 ps (FF) | tile-31-signoff |
+| Top setup at SS, both modes | >= 0 | +32.9 ps | top-23-signoff |
+| Top hold at SS and FF | >= 0 | +10.5 ps (FF) | top-23-signoff |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +34.61 ps (func SS), hold +8.17 ps (shift FF) | make signoff at 4705a37, flat timing |
+| Tile clock pins of the top, both modes, SS and FF | 5 ps apart | 4.2 ps (SS), 3.3 ps (FF) | make signoff at 4705a37, trunk arrivals |
+| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-31-signoff |
+| Top static IR drop, nominal bump map | 1.6% per rail | VDD 0.74%, VSS 0.80% | top-23-signoff |
+| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.74% to 0.84%, VSS 0.80% to 0.82% | make signoff at 4705a37, IR alignment |
 | Total, at 1.25 times the virus power | 3% per rail | VDD (0.169% + 0.843%) x 1.25 = 1.26%, VSS (0.185% + 0.824%) x 1.25 = 1.26% | both levels |
-| Power at the virus | - | tile 16.82 mW, top 149.93 mW with the tiles | tile-30-release, top-22-release |
-| Clock latency, mean at SS | - | tile 154.1 ps, top 390.0 ps | make release at 9c6d5e9, level figures |
-| Clock skew at SS, own registers | - | tile 19.9 ps, top 30.4 ps | level figures |
-| SLVT share | <= 25% | tile 1.70%, top 4.41% | level figures |
-| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.3% routed; outline and pins equal to Release 1.1 | tile-30-release, pin check |
-| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-22-release, pin check |
+| Power at the virus | - | tile 16.82 mW, top 149.94 mW with the tiles | tile-31-signoff, top-23-signoff |
+| Clock latency, mean at SS | - | tile 154.1 ps, top 341.2 ps | make signoff at 4705a37, level figures |
+| Clock skew at SS, own registers | - | tile 19.9 ps, top 25.1 ps | level figures |
+| SLVT share | <= 25% | tile 1.70%, top 4.39% | level figures |
+| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.3% routed; outline and pins equal to Release 1.1 | tile-31-signoff, pin check |
+| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-23-signoff, pin check |
 | Channels between tiles | <= 10 um | 9.936 um | floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Coverage of lines and branches | >= 90% | 100% and 100% | tile-30-release, top-22-release |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (100%) | tile-30-release, top-22-release |
+| Coverage of lines and branches | >= 90% | 100% and 100% | tile-31-signoff, top-23-signoff |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (100%) | tile-31-signoff, top-23-signoff |
 | Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | scan shift |
 
 ### Release 1.0 against 1.1
@@ -267,8 +340,8 @@ cache folder before the first run; it is not tracked.
   levels: flat timing on the sign-off runs' parasitics, level figures,
   floorplan, scan shift, four-state reset, IR alignment at five bump maps,
   drop maps, the bench with its bound checkers, and the pin check against
-  Release 1.1. It took 56 minutes on 14 threads at fab2ed0, the flow under
-  4 of them.
+  Release 1.1. It took 71 minutes on 14 threads at 4705a37, with other
+  runs beside it on the machine, the flow under 4 of them.
 - Release: `make release THREADS=14` is the same run under the release bars,
   compared with the committed record, and then checks the final DEF files
   against `eco/start.sha256`. `make handoff` builds the hand-off from the
@@ -285,6 +358,12 @@ cache folder before the first run; it is not tracked.
   faulty copy.
 - Cell census: `make census` counts each level's cells by kind, its hold
   delay cells by endpoint class and its clock trees, at SS and FF.
+- Clock trunk of the top: `make trunk-arrivals` (part of `make signoff`)
+  reads the eight tile pins' arrivals and fails over 5 ps apart, and `make
+  trunk-arrivals-fault` shows it failing on a weakened tap; `make
+  trunk-cells` gives each trunk cell's arrivals on sign-off's parasitics,
+  and `make final LEVEL=sgx_top` draws the trunk alone in
+  `build/sgx_top/trunk.png`.
 - Flow alone: `make LEVEL=sgx_tile final views`, then `make LEVEL=sgx_top final`.
 - Protocol models: `make model` (outside CI), with the Murphi model checker
   Rumur (Debian package `rumur`); `make model-fault` shows each model failing
@@ -315,21 +394,24 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   in the release runs at d21358e.
 - Flat timing counts the port budgets from the mean clock arrival over every
   register, the tiles' included, and the top's sign-off from the mean over
-  the top's own registers, since the tiles are blocks there. At FF the first
-  is 6.5 ps earlier, so a port's hold reads that much worse in flat timing.
-  In the release runs at 9c6d5e9 this sets flat hold at FF, +8.62 ps on
-  `act_in_data[105]` into the west activation register, a path that
-  crosses no tile and that the top's sign-off reads at +10.2 ps or more.
-- The PE pins have a narrow window, since the tree reaches some tiles'
-  clock pins 20 to 30 ps after the others and flat timing reads the PE
-  inputs 4.4 to 7.1 ps and the PE outputs up to 13.3 ps worse than the top.
-  The top's route stage grows each PE pin's strip cell towards 18 ps (input)
-  or 24 ps (output) of hold at FF while its paths keep 30 ps of setup, and
-  the tile's 16 PE return valid inputs keep a hold budget 10 ps before its
-  mean clock arrival. In the release runs every path through a tile pin
-  reads +13.46 ps or more in flat timing, and the top's setup, +30.3 ps, is
-  set by `pe_dst_ready[126]` into tile 7. Delay added at the top costs more
-  setup at SS than it gives hold at FF (record IR 01).
+  the top's own registers, since the tiles are blocks there. In Release 1.2
+  the first was 6.5 ps earlier at FF, and flat hold at FF was set by
+  `act_in_data[105]` into the west activation register (+8.62 ps). With
+  the trunk, whose delay lines bring the spine's registers to the tiles',
+  flat hold at FF is set by the PE return inputs instead (+8.17 ps on
+  `pe_ret_coord[1836]` into tile 7 in shift mode, make signoff at
+  4705a37).
+- The PE pins have a narrow window, since flat timing reads the PE inputs
+  about 4 to 7 ps and the PE outputs up to 13 ps worse than the top with
+  the tile's views. The top's route stage grows each PE pin's strip cell
+  towards 18 ps (input) or 24 ps (output) of hold at FF while its paths keep
+  30 ps of setup, and the tile's 16 PE return valid inputs keep a hold
+  budget 10 ps before its mean clock arrival. Without both, on the trunk of
+  Release 1.3, the top's repair put 1,133 delay cells on the PE return
+  inputs (build b18 of record Clock 03). The grown cells cost flat setup:
+  `pe_dst_ready[46]` into tile 2, behind its strip cell grown to HB4xp67,
+  sets flat setup at +34.61 ps. Delay added at the top costs more setup at
+  SS than it gives hold at FF (record IR 01).
 - Sign-off picks the reference register of the port budgets at each corner
   in a session of its own, and the flow picks one register for both
   corners, so the tile's hold at FF at sign-off can differ from the flow's
@@ -350,16 +432,13 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   predecessor through an even number of inverters and the chains hold every
   scan flop once (`check_scan_chains` in `flow/common/scan.tcl`; `make
   scan-chain-fault` shows it failing on a forked chain).
-- The top's tree is built by the layout tool's clock tree builder, which
-  parts the stream input and the west broadcast near the root although both
-  sit at the spine's centre. A trunk built by script reached the tile pins
-  within 8 ps but no sooner, and the builder did not then balance the spine
-  against it (record Clock 02). The tiles' clock pins are reached up to
-  30 ps apart, and which tiles come last follows the tree that each build's
-  timing-driven placement gives: tiles 0 and 7 at 7351bf4, tiles 6, 0 and 5
-  at 9c6d5e9 (253.9, 249.9 and 249.8 ps at SS without derates, against
-  231.2 to 244.3 ps). The top's mean latency moves with it, from 372.6 to
-  390.0 ps between those two builds.
+- The top's clock trunk reaches the eight tile pins through the same cells
+  and lengths, but their arrivals on sign-off's parasitics still move with
+  the neighbouring wires: the root's west half reads 2 to 3 ps slower than
+  its east half, and a top built on other tile views moved the pins by up
+  to 3.3 ps (record Clock 03, build bt). The taps' delay lines are set on
+  placement estimates at the clock tree stage and not measured again after
+  routing (design review, Section 8, finding 4).
 - The bench's twelve runs took 39.5 s of simulation in run tile-19-eco,
   against the 40 s that the sign-off asks for, and 41 s in an earlier CI
   check; the figure moves with the machine's load. The minimum
