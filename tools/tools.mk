@@ -202,7 +202,8 @@ level_figures = mkdir -p $(3) && status=0; \
 
 # ----------------------------------------------------------------------------
 # Hand-off: $(call handoff_netlist,ODB,NETLIST), $(call handoff_views,LEVEL,
-# CORNER,DIR), $(call handoff_readback,LEVEL,BLOCKS,HANDOFF_DIR,LOG)
+# CORNER,DIR), $(call handoff_sdc,LEVEL,MODE,BLOCKS,SDC),
+# $(call handoff_readback,LEVEL,BLOCKS,HANDOFF_DIR,LOG)
 # ----------------------------------------------------------------------------
 # The netlist keeps every cell, taps, fill and decap included. The views of
 # a level with blocks read the blocks' views from the build folder. The
@@ -215,6 +216,10 @@ handoff_views = VIEW_CORNER=$(2) VIEW_DIR=$(3) FLOW_LEVEL=$(1) FLOW_DIR=$(BUILD)
   FLOW_SDC=constraints/$(1)_func.sdc \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_views.tcl \
   > $(3)/views_$(2).log 2>&1 || { tail -20 $(3)/views_$(2).log; exit 1; }
+
+handoff_sdc = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_BUILD=$(BUILD) HANDOFF_BLOCKS="$(3)" HANDOFF_SDC=$(4) \
+  $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl > $(4:.sdc=.log) 2>&1; \
+  grep -q '^HANDOFF SDC PASS $(1) $(2)$$' $(4:.sdc=.log) || { tail -5 $(4:.sdc=.log); exit 1; }
 
 handoff_readback = HANDOFF_LEVEL=$(1) HANDOFF_BLOCKS="$(2)" HANDOFF_DIR=$(3) \
   $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl > $(4) 2>&1; \
