@@ -332,10 +332,18 @@ DESIGN_RUNS   := workload random,seed=1 gather_stall,seed=2 core_reset reg_reset
                  registers edges equal whole_pass pressure,seed=3 order
 PORT_CLEAR_RUNS := clear_idle clear_reset clear_window clear_procedure clear_decode clear_reset_phases
 TILE_CLEAR_RUNS := clear_traffic clear_saturated
-CHECKED_RUNS  := $(words $(DESIGN_RUNS) $(PORT_CLEAR_RUNS) $(TILE_CLEAR_RUNS))
+SHIFT_CASES   := tests/cases/shift_mode
+SHIFT_BENCH   := sgx_model_pkg.sv sgx_bench_pkg.sv sgx_shift_tb.sv
+SHIFT_RUN     := shift
+SHIFT_DEPTHS  := 4 2
+CHECKED_RUNS  := $(words $(DESIGN_RUNS) $(PORT_CLEAR_RUNS) $(TILE_CLEAR_RUNS) $(SHIFT_DEPTHS))
 
-# $(call bench_files,RTL_DIR,MODULES,BENCH_FILES)
-bench_files = $(foreach module,$(2),$(1)/$(module).sv) $(addprefix tb/,$(3)) +incdir+tb
+# $(call bench_files,RTL_DIR,MODULES,BENCH_FILES): bench files lie in tb/,
+# and a word of BENCH_FILES that starts with - is an option, such as a
+# parameter of the bench
+bench_files = $(foreach module,$(2),$(1)/$(module).sv) $(addprefix tb/,$(filter-out -%,$(3))) \
+  $(filter -%,$(3)) +incdir+tb
+bench_depth = -pvalue+MERGE_DEPTH=$(1)
 
 # $(call bench_cells,COPY,RTL_DIR): models of the kit cells in the RTL
 bench_cells = mkdir -p $(BENCH_DIR)/$(1) && \
@@ -365,9 +373,11 @@ bench_miss = if ( $(call bench_run,$(1),$(BENCH_DIR)/$(1)/rtl,$(2),$(3),$(4),$(5
   echo "$(1) $(5): $$found"
 
 # Every run of the design's bench and of the clear on rtl/ and tb/, with
-# the checkers bound
+# the checkers bound, and the run of shift mode with the top's merge tree
+# at a depth of 4 and of 2, each in a folder of its own
 bench-checks: FORCE
 	@rm -rf $(BENCH_DIR)/checked; $(call bench_cells,checked,rtl)
+	@$(foreach depth,$(SHIFT_DEPTHS),rm -rf $(BENCH_DIR)/depth-$(depth); $(call bench_cells,depth-$(depth),rtl);)
 	@passed=0; \
 	$(foreach run,$(DESIGN_RUNS) $(PORT_CLEAR_RUNS),\
 	  if ( $(call bench_run,checked,rtl,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),$(run)) ); \
@@ -375,6 +385,10 @@ bench-checks: FORCE
 	$(foreach run,$(TILE_CLEAR_RUNS),\
 	  if ( $(call bench_run,checked,rtl,sgx_clear_tb,$(TILE_MODULES),$(TILE_BENCH),$(run)) ); \
 	  then echo "$(run): PASS"; passed=$$((passed + 1)); else echo "$(run): FAIL"; fi;) \
+	$(foreach depth,$(SHIFT_DEPTHS),\
+	  if ( $(call bench_run,depth-$(depth),rtl,sgx_shift_tb,$(TOP_MODULES),$(SHIFT_BENCH) $(CHECKERS) $(call bench_depth,$(depth)),$(SHIFT_RUN)) ); \
+	  then echo "$(SHIFT_RUN) at depth $(depth): PASS"; passed=$$((passed + 1)); \
+	  else echo "$(SHIFT_RUN) at depth $(depth): FAIL"; fi;) \
 	echo "bench-checks: $$passed of $(CHECKED_RUNS) runs passed"; \
 	[ $$passed -eq $(CHECKED_RUNS) ]
 
@@ -383,7 +397,10 @@ bench-checks: FORCE
 #   lost beat at clear  the runs of the tile bench, and the counter checker
 #                       in clear_window
 #   tbl_we twice        the table bus checker in the runs of the register port
-# The copy without the clear holds the register block of Release 1.0.
+#   checks in shift     the run of shift mode, at the top's merge depths of
+#                       4 and 2, on the design's own network assertions
+# The copy without the clear holds the register block of Release 1.0, and
+# the copy with the checks in shift the assertion enables of Release 1.3.
 # clear_idle and clear_reset cannot place a clear at a counted beat, and the
 # doubled strobe leaves every documented count, so those runs find the later
 # faults only through the checkers.
@@ -391,6 +408,7 @@ bench-fault: FORCE
 	@$(call bench_copy,no-clear,$(CLEAR_CASES)/no_clear.patch)
 	@$(call bench_copy,lost-beat,$(CLEAR_CASES)/lost_beat.patch)
 	@$(call bench_copy,strobe-twice,$(CLEAR_CASES)/table_we_twice.patch)
+	@$(call bench_copy,checks-in-shift,$(SHIFT_CASES)/checks_in_shift.patch)
 	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_idle,register 011 read)
 	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_reset,register 011 read)
 	@$(call bench_miss,no-clear,sgx_tb,$(TOP_MODULES),$(TOP_BENCH),clear_window,outside)
@@ -406,6 +424,8 @@ bench-fault: FORCE
 	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_procedure,at a second edge)
 	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_decode,at a second edge)
 	@$(call bench_miss,strobe-twice,sgx_tb,$(TOP_MODULES),$(TOP_BENCH) $(CHECKERS),clear_reset_phases,at a second edge)
+	@$(foreach depth,$(SHIFT_DEPTHS),\
+	  $(call bench_miss,checks-in-shift,sgx_shift_tb,$(TOP_MODULES),$(SHIFT_BENCH) $(CHECKERS) $(call bench_depth,$(depth)),$(SHIFT_RUN),: network );)
 
 # ----------------------------------------------------------------------------
 # Pin compatibility

@@ -23,11 +23,16 @@ module sgx_beat_fifo (
   // ==========================================================================
   // The assertions hold from the first reset on. Until the reset pipeline
   // above has flushed its power-up state, rst_n can be high over registers
-  // that were never reset. Synthesis removes this register, which has no load.
+  // that were never reset. The checks are also off from scan_en high until
+  // the next core reset, because in shift mode every clock gate passes its
+  // clock and the gated data registers load what belongs to no beat.
+  // Synthesis removes this register, which has no load.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end

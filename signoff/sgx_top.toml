@@ -98,13 +98,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
 # ----------------------------------------------------------------------------
-# Bench runs of the counter clear
+# Bench runs of the counter clear and of shift mode
 # ----------------------------------------------------------------------------
 # The design's bench is held to twelve runs and may not reach inside the
 # design, so the runs of the clear stand in benches of their own. Those of
 # the register port use the top's bench. The edge-exact runs use a bench of
 # the tile alone, which holds tbl_addr on one counter and so sees it on
-# tbl_rdata after every edge.
+# tbl_rdata after every edge. The run of shift mode, which shifts with
+# nonzeros inside the block and then resets both domains, has a bench of
+# its own.
 [[extra_bench]]
 top      = "sgx_tb"
 files    = ["tb/sgx_model_pkg.sv",
@@ -113,6 +115,13 @@ files    = ["tb/sgx_model_pkg.sv",
 inc      = ["tb/sgx_clear_review.svh"]
 plusargs = ["+test=clear_idle", "+test=clear_reset", "+test=clear_window", "+test=clear_procedure",
             "+test=clear_decode", "+test=clear_reset_phases"]
+
+[[extra_bench]]
+top      = "sgx_shift_tb"
+files    = ["tb/sgx_model_pkg.sv",
+            "tb/sgx_bench_pkg.sv",
+            "tb/sgx_shift_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
 
 [[extra_bench]]
 top      = "sgx_clear_tb"
