@@ -44,6 +44,16 @@ committed = "signoff/sgx_top.bumps.toml"
 built     = "build/sgx_top/sgx_top.bumps.toml"
 
 # ----------------------------------------------------------------------------
+# Power virus
+# ----------------------------------------------------------------------------
+# Power and drop are measured over the workload's steady window, which the
+# testbench prints, as at the tile: the whole run would also average in the
+# resets and the table writes. The feed points come from the bump map.
+[power]
+from_ns = "window_start_ns"
+to_ns   = "window_end_ns"
+
+# ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
 # The entry covers functional mode alone. Sign-off searches no crossing in
