@@ -782,6 +782,8 @@ handoff-build:
 	$(foreach level,$(TILE) $(TOP),\
 	  $(call handoff_netlist,$(BUILD)/$(level)/final.odb,$(HANDOFF_WORK)/$(level)/$(level)_physical.v);)
 	$(foreach corner,ss ff tt,$(call handoff_views,$(TOP),$(corner),$(HANDOFF_WORK)/$(TOP));)
+	$(foreach level,$(TILE) $(TOP),$(foreach mode,func shift,\
+	  $(call handoff_sdc,$(level),$(mode),$($(level).blocks),$(HANDOFF_WORK)/$(level)/$(level)_$(mode).sdc);))
 	@status=0; \
 	python3 scripts/handoff.py --build $(BUILD) --signoff $(SIGNOFF_DIR) --alignment $(ALIGNMENT_DIR) \
 	  --work $(HANDOFF_WORK) --output $(HANDOFF_DIR) --run-suffix "$(RUN_SUFFIX)" --run-build $(RUN_BUILD) \
@@ -789,8 +791,9 @@ handoff-build:
 	( $(call handoff_check,$(HANDOFF_DIR)) ) || status=1; \
 	exit $$status
 
-# A copy of the hand-off without the tile's LEF, which the top's read-back
-# must miss
+# Copies of the hand-off with one fault each, which the read-back must find:
+# the tile's LEF removed, and the reference pin taken off the first port
+# budget of the top's functional SDC
 handoff-fault: FORCE
 	@dir=$(HANDOFF_DIR)-fault; rm -rf $$dir; mkdir -p $$dir; \
 	cp -al $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP) $$dir || exit 1; \
@@ -799,6 +802,16 @@ handoff-fault: FORCE
 	grep 'FAIL' $$dir/fault.log; \
 	grep -q '^HANDOFF READBACK FAIL $(TOP): missing view .*/$(TILE).lef$$' $$dir/fault.log \
 	  || { echo "removed LEF: failed for another reason"; exit 1; }
+	@dir=$(HANDOFF_DIR)-fault-sdc; sdc=$(TOP)/$(TOP)_func.sdc; rm -rf $$dir; mkdir -p $$dir; \
+	cp -al $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP) $$dir || exit 1; \
+	rm $$dir/$$sdc || exit 1; \
+	awk '!done && /^set_input_delay .* -reference_pin / { sub(/ -reference_pin \[get_pins \{[^}]*\}\]/, ""); done = 1 } \
+	     { print } END { exit !done }' $(HANDOFF_DIR)/$$sdc > $$dir/$$sdc \
+	  || { echo "budget without reference: no reference taken off"; exit 1; }; \
+	if ( $(call handoff_check,$$dir) ) > $$dir/fault.log 2>&1; then echo "budget without reference: not found"; exit 1; fi; \
+	grep 'FAIL' $$dir/fault.log; \
+	grep -q '^HANDOFF READBACK FAIL $(TOP): $(TOP)_func.sdc has a budget without a reference: ' $$dir/fault.log \
+	  || { echo "budget without reference: failed for another reason"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Full sign-off

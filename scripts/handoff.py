@@ -163,9 +163,9 @@ for level in LEVELS:
     take(level, f"{level}_physical.v", f"{args.work}/{level}/{level}_physical.v", "handoff netlist",
          "netlist with taps, fill and decap")
     take(level, f"{level}.spef", f"{build}/final.spef", "final", SPEF_NOTE)
-    for mode in ["func", "shift", "common"]:
-        take(level, f"{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc", "constraints",
-             "sourced by both modes" if mode == "common" else f"mode {mode}")
+    for mode in ["func", "shift"]:
+        take(level, f"{level}_{mode}.sdc", f"{args.work}/{level}/{level}_{mode}.sdc", "handoff constraints",
+             f"mode {mode}, references resolved, sources nothing")
 
     # The run's report must name this very layout
     matched[level] = same_input(reports[level], f"{args.run_build}/{level}/final.def", f"{build}/final.def",

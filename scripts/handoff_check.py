@@ -26,7 +26,7 @@ def sha256(path):
 
 def required(level):
     names = [f"{level}.{kind}" for kind in ["odb", "def", "gds", "v", "spef", "lef"]]
-    names += [f"{level}_physical.v", f"{level}_func.sdc", f"{level}_shift.sdc", f"{level}_common.sdc"]
+    names += [f"{level}_physical.v", f"{level}_func.sdc", f"{level}_shift.sdc"]
     names += [f"{level}_{corner}.lib" for corner in ["ss", "ff", "tt"]]
     names += [f"power/{level}_activity.tcl", "power/POWER.txt", "IR_SUMMARY.txt"]
     names += [f"ir/{rail}.{kind}" for rail in ["VDD", "VSS"] for kind in ["voltage.csv", "log"]]

@@ -76,11 +76,40 @@ note "netlists linked: $logic_cells instances, $physical_cells with physical cel
 # ----------------------------------------------------------------------------
 # Constraints of each mode and parasitics
 # ----------------------------------------------------------------------------
-# The functional mode takes over the corners' scenes; shift gets one scene
-# at SS of its own.
-set ::clock_tree_built 1
-read_sdc -mode func  [view $dir/${level}_func.sdc]
-read_sdc -mode shift [view $dir/${level}_shift.sdc]
+# The hand-off's SDC must stand alone: it may source no file, and each port
+# budget names its reference pin, since an integrator's timer has no
+# procedure to find one. A delay command without -reference_pin, a source
+# command or a call of the sign-off procedures stops the session. The
+# functional mode takes over the corners' scenes; shift gets one scene at
+# SS of its own.
+proc standalone_sdc {path} {
+  set stream [open $path]
+  set text   [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set budgets 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s} $line] || [regexp {(at_mean_arrival|mean_clock_arrival)} $line]} {
+      error "[file tail $path] depends on the sign-off installation: $line"
+    }
+    if {[regexp {^\s*set_(input|output)_delay\s} $line]} {
+      if {![regexp {\s-reference_pin\s} $line]} {
+        error "[file tail $path] has a budget without a reference: $line"
+      }
+      incr budgets
+    }
+  }
+  if {$budgets == 0} {
+    error "[file tail $path] sets no port budget"
+  }
+  note "[file tail $path]: $budgets port budgets, each with a reference pin, no file sourced"
+  return $path
+}
+
+read_sdc -mode func  [standalone_sdc [view $dir/${level}_func.sdc]]
+read_sdc -mode shift [standalone_sdc [view $dir/${level}_shift.sdc]]
+if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
+  error "the sign-off procedures were loaded while the constraints were read"
+}
 define_scene shift_ss -mode shift -liberty $ss_libraries
 
 read_spef [view $dir/$level.spef]
