@@ -35,7 +35,9 @@ and their run records will give the results.
        not two.
      - serious
      - Top buffers hold ``MERGE_DEPTH`` pairs, and ready means room for a
-       pair. A depth of 1 is rejected.
+       pair. A depth of 1 is rejected. The fix meets 1.9 from a depth of 3
+       (1.97), and a top at depth 2 gives about 1.83 when each PE returns
+       one result a pass at a random distinct coordinate.
      - ``workload``, ``gather_per_cycle`` at least 1.9
    * - 3
      - Equal coordinates from the 16 PEs of one tile leave the root as runs of

@@ -276,6 +276,8 @@ has room.
 
 PE n returns results on ``pe_ret_valid[n]``, ``pe_ret_psum[16n+15:16n]`` and
 ``pe_ret_coord[16n+15:16n]``. ``pe_ret_ready[n]`` means room for one result.
+The block takes a result only at the edge at which both are high. A result
+that has not been taken may be changed or withdrawn.
 
 For every pass a PE returns its results in nondecreasing coordinate order,
 with coordinates below 16'hFFFF, and then exactly one marker with coordinate
@@ -320,6 +322,9 @@ the following steps:
    ``reg_wdata`` until then.
 4. The block lowers ``reg_ack``. The host may raise the next request once
    ``reg_ack`` is low.
+
+``reg_clk`` may be stopped while ``reg_req`` and ``reg_ack`` are both low. The
+port serves the next access normally once the clock runs again.
 
 Requests are served one at a time, so no two accesses meet. The host must not
 rely on a count of cycles between ``reg_req`` and ``reg_ack``, which is set by
@@ -478,11 +483,14 @@ front end abandoned or acknowledged before the reset is not performed again.
 A register reset alone has the following outcome:
 
 * The tables, the counters, the status and all traffic are unchanged.
-* An access in progress when the register reset begins is abandoned without
-  an acknowledge. A write in progress may or may not take effect.
+* ``reg_ack`` can still rise at edge B or B+1, and an access whose
+  ``reg_ack`` has not risen by edge B+1 is abandoned without an acknowledge.
+  A write in progress may or may not take effect.
+* During a register reset the host may lower ``reg_req`` at any time, whether
+  or not ``reg_ack`` has risen. A host that has seen ``reg_ack`` lowers
+  ``reg_req`` during the reset.
 * A request that is high at edge S+2 is served once, whether or not it was
-  acknowledged before the reset. A host that has seen ``reg_ack`` lowers
-  ``reg_req`` during the reset. A request raised in the first cycle after
+  acknowledged before the reset. A request raised in the first cycle after
   ``reg_rst_n`` rises is served once.
 
 ``reg_rst_n`` is held low for at least two ``reg_clk`` cycles. After a reset

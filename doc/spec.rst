@@ -472,10 +472,12 @@ rejected at elaboration. The depth is set for each level from the trial
 synthesis, as the value whose cell count lies nearest the planned size. The
 tile keeps 2, with 30,779 cells against the planned 28,000, since every step
 of depth moves it further away. The top takes 4, with 14,783 cells of its own
-against the planned 16,000, where 2 and 3 gave 11,404 and 12,413. Depth 4 also
-lifts the root's rate on random distinct coordinates from about 1.91 to 1.99
-results per cycle in a unit simulation of the top tree. The trial synthesis
-run record gives the counts. The tile instantiates its tree with its own
+against the planned 16,000, where 2 and 3 gave 11,404 and 12,413. At the top
+a depth of 2 gives about 1.83 results per cycle in the power virus when each
+PE returns one result a pass at a random coordinate distinct from the other
+PEs', below the 1.9 of Section 16, so a top at depth 2 misses that section.
+Depths 3 and 4 give 1.97. The trial synthesis run record gives the counts,
+and the run record of the gather rate and the merge depth gives the rates. The tile instantiates its tree with its own
 default, because the top sets no parameter of the tile. The depth moves the size more
 than any other parameter. Each step of depth adds 960 flops to each tile
 (15 nodes x 2 inputs x 32 bits) and 896 flops to the top (7 x 2 x 64 bits).
@@ -892,7 +894,8 @@ load of the IR-drop sign-off. It is defined as follows:
 * Passes are at least 40 beats long. Each pass costs one cycle for its token,
   1 in 41 cycles or 2.4%.
 * ``pe_dst_ready`` and ``gather_ready`` stay high, and the PE returns keep the
-  gather output at two results per cycle.
+  gather output at two results per cycle. Every PE returns at least one result
+  a pass, at random coordinates.
 * Every bit of the activation bus toggles in every cycle.
 
 The run prints the figures in the following table, and its run record gives
