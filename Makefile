@@ -339,11 +339,11 @@ SHIFT_DEPTHS  := 4 2
 CHECKED_RUNS  := $(words $(DESIGN_RUNS) $(PORT_CLEAR_RUNS) $(TILE_CLEAR_RUNS) $(SHIFT_DEPTHS))
 
 # $(call bench_files,RTL_DIR,MODULES,BENCH_FILES): bench files lie in tb/,
-# and a word of BENCH_FILES that starts with - is an option, such as a
-# parameter of the bench
-bench_files = $(foreach module,$(2),$(1)/$(module).sv) $(addprefix tb/,$(filter-out -%,$(3))) \
-  $(filter -%,$(3)) +incdir+tb
-bench_depth = -pvalue+MERGE_DEPTH=$(1)
+# and a word of BENCH_FILES that starts with + is an option, such as a
+# define of the bench
+bench_files = $(foreach module,$(2),$(1)/$(module).sv) $(addprefix tb/,$(filter-out +%,$(3))) \
+  $(filter +%,$(3)) +incdir+tb
+bench_depth = +define+SGX_TOP_MERGE_DEPTH=$(1)
 
 # $(call bench_cells,COPY,RTL_DIR): models of the kit cells in the RTL
 bench_cells = mkdir -p $(BENCH_DIR)/$(1) && \

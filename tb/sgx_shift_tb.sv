@@ -6,9 +6,7 @@
 // registers load what belongs to no beat. The design's assertions must stay
 // quiet there, and checked traffic must run again after both resets.
 
-module sgx_shift_tb #(
-  parameter int MERGE_DEPTH = 4
-);
+module sgx_shift_tb;
 
   timeunit      1ns;
   timeprecision 1ps;
@@ -85,9 +83,14 @@ module sgx_shift_tb #(
   logic          reg_ack;
   logic [15:0]   reg_rdata;
 
-  sgx_top #(
-    .MERGE_DEPTH (MERGE_DEPTH)
-  ) dut (
+  // The top's merge depth can be set for a run. Sign-off's mutants take the
+  // design as synthesis reads it, without the parameter, so the default
+  // instance names none.
+  sgx_top
+`ifdef SGX_TOP_MERGE_DEPTH
+    #(.MERGE_DEPTH (`SGX_TOP_MERGE_DEPTH))
+`endif
+    dut (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
