@@ -55,7 +55,7 @@ sgx_top,exceptions,10
 sgx_top,hold_slack_ns,0.010476
 sgx_top,max_delays_ns,0.937
 sgx_top,period_ns,0.937
-sgx_top,power_mw,149.943
+sgx_top,power_mw,176.964
 sgx_top,setup_slack_ns,0.032901
 sgx_top,synth_cells,14897
 sgx_top,timed_endpoints,44944
