@@ -11,7 +11,7 @@ Salvia-SGX Hand-off
 
 The hand-off holds the tile ``sgx_tile`` and the top ``sgx_top`` each in a
 folder of its own, ``BUILD/handoff/sgx_tile`` and ``BUILD/handoff/sgx_top``.
-It is built by ``make handoff`` and is never committed. For Release 1.3 it
+It is built by ``make handoff`` and is never committed. For Release 1.4 it
 holds both levels as the flow builds them from the RTL, with the power and
 drop of their sign-off runs. The files of each level are given in the following table, where
 LEVEL stands for the level's name.
@@ -29,9 +29,8 @@ File                             Content                                        
 ``LEVEL.v``                      netlist without taps, fill and decap             final stage
 ``LEVEL_physical.v``             netlist with every cell                          hand-off
 ``LEVEL.spef``                   parasitics, for every corner                     final stage
-``LEVEL_func.sdc``,              constraints of each mode, and the part that      constraints
-``LEVEL_shift.sdc``,             both modes source
-``LEVEL_common.sdc``
+``LEVEL_func.sdc``,              constraints of each mode, with the reference     hand-off
+``LEVEL_shift.sdc``              pin of every port budget named
 ``power/``                       pin activity of the power virus, its run's log,  sign-off run
                                  power of each instance, ``POWER.txt``
 ``ir/``                          voltage and current of each rail                 sign-off run
@@ -67,10 +66,15 @@ One SPEF serves every corner. The kit's extraction rules hold a single RC
 corner, so no per-corner extraction exists, and the sign-off command also
 extracts once and times SS, FF and TT on the same file.
 
-The SDC files are the project's constraints as written. They source the
-sign-off command's ``sdc.tcl``, which places the port budgets at the mean
-clock arrival of the registers, so a reader needs that file or must replace
-the reference pins.
+The project's constraints place each port budget at the mean clock arrival
+of the registers through a procedure of the sign-off installation, which no
+integrator's timer has. The hand-off therefore holds no copy of them. For
+each level and mode the timer reads the final database with its SPEF at SS
+and FF, reads the mode's constraints as sign-off does, and writes them back
+as ``LEVEL_MODE.sdc``. Every ``set_input_delay`` and ``set_output_delay`` of
+the written file names its reference pin, the register clock pin whose
+arrival lies nearest the mean at both corners, and the file sources nothing.
+The clocks are written as propagated.
 
 The power and drop reports are taken from the sign-off folder
 (``SIGNOFF_DIR``, default ``BUILD/signoff``), from the runs of
@@ -106,7 +110,7 @@ compares 1.25 times the sum with the specification's 3%. The level shares
 are the specification's 0.8% for the tile and 1.6% for the top at the virus
 power.
 
-The figures of runs tile-32-release and top-24-release, and of the bump
+The figures of runs tile-35-release and top-27-release, and of the bump
 alignment runs of the same ``make release``, are given in the following
 table. The sums are those of the top's ``IR_SUMMARY.txt`` in the hand-off
 that ``make handoff`` built from the release, rail by rail.
@@ -115,15 +119,16 @@ that ``make handoff`` built from the release, rail by rail.
 Figure                                 Drop
 =====================================  =================================
 Tile, worst drop at the virus power    0.169% (VDD), 0.185% (VSS)
-Top, nominal bump map                  0.742% (VDD), 0.803% (VSS)
-Top, worst of five bump maps           0.843% (VDD, map moved 25 um in y),
-                                       0.824% (VSS, map moved 12.5 um in x)
-Sum at 1.25 times the virus power      1.265% (VDD), 1.261% (VSS)
+Top, nominal bump map                  1.103% (VDD), 0.914% (VSS)
+Top, worst of five bump maps           1.159% (VDD, map moved 37.5 um in y),
+                                       0.934% (VSS, map moved 12.5 um in y)
+Sum at 1.25 times the virus power      1.659% (VDD), 1.398% (VSS)
 =====================================  =================================
 
-The power at the virus was 16.82 mW for the tile and 149.94 mW for the top
-with its eight tiles, of which 15.40 mW is the top's own (2.37 mW of it in
-its clock tree and trunk).
+The power at the virus was 16.82 mW for the tile and 176.96 mW for the top
+with its eight tiles, of which 42.42 mW is the top's own (3.33 mW of it in
+its clock tree and trunk). Both levels' power and activity are taken over
+the same steady window of the workload run.
 
 4 Read-back
 ===========
@@ -135,14 +140,19 @@ level's cell (and at the top, the tile's) must hold shapes. The timer then
 reads each level in one session: the kit's LEF and Liberty at SS and FF,
 the tile's handed-off LEF and Liberty at the top, both netlists (the one
 with physical cells must hold more instances), the SDC of both modes, the
-SPEF, and one setup path per mode at SS. It reads the level's own LEF and
+SPEF, and one setup path per mode at SS. Before it reads an SDC it checks
+that the file sources nothing, calls no procedure of the sign-off
+installation and names a reference pin in every port budget, and after
+reading both it checks that no such procedure was loaded. It reads the level's own LEF and
 checks that its macro has one signal pin per port, and each of the three
 timing models, which must hold the level's cell. A missing or unreadable
 view fails the target.
 
-``make handoff-fault`` copies the hand-off without the tile's LEF and runs
-the read-back on the copy. It passes only when the top's session fails for
-that file.
+``make handoff-fault`` makes two copies of the hand-off and runs the
+read-back on each: one without the tile's LEF, and one in which the first
+input budget of the top's functional SDC has lost its reference pin. It
+passes only when the top's session fails for that file and for that
+budget.
 
 5 Limits
 ========

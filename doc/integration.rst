@@ -297,47 +297,49 @@ following table.
    * - Tile power at the virus
      - 16.82 mW
      - none
-     - tile-32-release
+     - tile-35-release
    * - Top power at the virus, tiles included
-     - 149.94 mW
+     - 176.96 mW
      - none
-     - top-24-release
+     - top-27-release
    * - Tile drop, VDD and VSS
      - 0.169%, 0.185%
      - 0.8%
-     - tile-32-release
+     - tile-35-release
    * - Top drop at the nominal map, VDD and VSS
-     - 0.742%, 0.803%
+     - 1.103%, 0.914%
      - 1.6%
-     - top-24-release
-   * - Top drop, map moved 12.5 um in y, worse rail
-     - 0.820%
+     - top-27-release
+   * - Top drop, map moved 12.5 um in y, VDD and VSS
+     - 1.155%, 0.934%
      - 1.6%
-     - IR alignment of top-24-release
-   * - Top drop, map moved 25 um in y, worse rail
-     - 0.843%
+     - IR alignment of top-27-release
+   * - Top drop, map moved 25 um in y, VDD and VSS
+     - 1.146%, 0.854%
      - 1.6%
-     - IR alignment of top-24-release
-   * - Top drop, map moved 37.5 um in y, worse rail
-     - 0.799%
+     - IR alignment of top-27-release
+   * - Top drop, map moved 37.5 um in y, VDD and VSS
+     - 1.159%, 0.825%
      - 1.6%
-     - IR alignment of top-24-release
-   * - Top drop, map moved 12.5 um in x, worse rail
-     - 0.824%
+     - IR alignment of top-27-release
+   * - Top drop, map moved 12.5 um in x, VDD and VSS
+     - 1.087%, 0.927%
      - 1.6%
-     - IR alignment of top-24-release
+     - IR alignment of top-27-release
    * - Sum at 1.25 times the virus power, VDD and VSS
-     - (0.169% + 0.843%) x 1.25 = 1.26%, (0.185% + 0.824%) x 1.25 = 1.26%
+     - (0.169% + 1.159%) x 1.25 = 1.66%, (0.185% + 0.934%) x 1.25 = 1.40%
      - 3%
      - both levels
 
-The top's power counts each tile at the 16.82 mW of the tile's own run. The
-IR alignment runs belong to the same ``make release`` as the two runs. Their
-summary gives the worse rail of each map only, and the rows above give the
-worse rail; the sums, rail by rail, add the worst of each rail over the five
-maps from the drop maps of the same run, as the hand-off's drop summary does
-(Salvia-SGX Hand-off, Section 3). At
-0.7 V the virus power draws about 214 mA through each rail of the block.
+The top's power counts each tile at the 16.82 mW of the tile's own run, and
+its own part is 42.42 mW. The IR alignment runs belong to the same ``make
+release`` as the two runs. The rails' figures of the moved maps are those
+of the drop maps of the same run, and the sums add the worst of each rail
+over the five maps, as the hand-off's drop summary does (Salvia-SGX
+Hand-off, Section 3). At every map and on both rails the top's worst point
+is a buffer of the clock tree behind the east broadcast stage's clock gate,
+at the middle of the spine. At 0.7 V the virus power draws about 253 mA
+through each rail of the block.
 
 3 Clocks
 ========
@@ -635,10 +637,15 @@ to one core period to the first stage and have no hold check. ``scan_in`` and
 ``scan_out`` carry a bound of one core period in functional mode, and
 ``scan_en`` is held at 0 there by case analysis.
 
-The constraints of each mode take the reference of the mean arrival from a
+The project's constraints take the reference of the mean arrival from a
 procedure of the sign-off installation, which places it on a register's
-clock pin once the tree is built. A reader outside that installation
-applies the port delays against the mean arrivals of Section 3.2.
+clock pin once the tree is built. The hand-off's SDC of each level and mode
+is written by the timer from the final layout with that pin already named
+(``-reference_pin``) in every ``set_input_delay`` and ``set_output_delay``,
+and it sources no file, so it can be read in any timer. The pin is the
+register clock pin whose arrival lies nearest the mean at SS and at FF
+together. The sign-off command, which times one corner a run, picks the one
+nearest the mean at that corner.
 
 4 Resets
 ========

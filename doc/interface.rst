@@ -609,6 +609,11 @@ test enable of every clock gate, so every gate passes its clock in shift mode.
 In functional mode ``scan_en`` is low and ``scan_in`` is ignored. The run
 record of the scan insertion gives the chain lengths.
 
+Shifting loads every register, so the traffic inside the block is lost.
+After shift mode the block works again once ``rst_n`` and ``reg_rst_n`` have
+both been applied (Sections 7.5 and 8), and its outputs are not defined
+before that.
+
 10 Ports of the tile
 ====================
 

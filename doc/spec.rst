@@ -605,7 +605,9 @@ Clock gates are instances of ``sgx_icg``, which wraps ``ICGx2_ASAP7_75t_L``.
 They gate the wide register banks that are written only on an enable: beat
 FIFO entries, port FIFO entries, merge buffer entries and the activation
 stages. The test enable of every gate is ``scan_en``, so every gate passes the
-clock in shift mode.
+clock in shift mode. The gated registers then load data that belongs to no
+beat, so the RTL's assertions in the beat FIFO, the grant, the network and
+the port outputs are off from ``scan_en`` high until the next core reset.
 
 In the tile's layout, a gate whose registers span more than 60 um is copied,
 one copy for each part of its registers, with the same enable, test enable

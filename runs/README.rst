@@ -97,6 +97,12 @@ tile-31-signoff         2026-12-24  4705a37      tile    sign-off     +89.1   0 
 top-23-signoff          2026-12-24  4705a37      top     sign-off     +32.9   0       +10.5  -            0     4,614   34,744
 tile-32-release         2026-12-24  541fe4f      tile    release      +89.1   0       +8.1   -            0     5,834   35,411
 top-24-release          2026-12-24  541fe4f      top     release      +32.9   0       +10.5  -            0     4,614   34,744
+tile-33-signoff         2026-12-25  656dc54      tile    sign-off     +89.1   0       +8.1   -            0     5,834   35,411
+top-25-signoff          2026-12-25  656dc54      top     sign-off     +32.9   0       +10.5  -            0     4,614   34,744
+tile-34-signoff         2026-12-25  2fe4157      tile    sign-off     +89.1   0       +8.1   -            0     5,834   35,411
+top-26-signoff          2026-12-25  2fe4157      top     sign-off     +32.9   0       +10.5  -            0     4,614   34,744
+tile-35-release         2026-12-25  12cdb87      tile    release      +89.1   0       +8.1   -            0     5,834   35,411
+top-27-release          2026-12-25  12cdb87      top     release      +32.9   0       +10.5  -            0     4,614   34,744
 ======================  ==========  ===========  ======  ===========  ======  ======  =====  ===========  ====  ======  ======
 
 The state ``40ad4b4 + t`` is commit 40ad4b4 with the working tree of the
@@ -120,7 +126,10 @@ top with the tile taps halfway up the spine, whose layout ``make final``
 gives at fed5c71, and clock-03 b18 the same flow without grown strip cells
 on the tile without its valid-input budget. Runs tile-31-signoff to
 top-24-release are Release 1.3 (record Release 06), whose tile is that of
-Release 1.2. The trial runs of
+Release 1.2. Runs tile-33-signoff to top-27-release are Release 1.4 (record
+Release 07), with the layouts of Release 1.3; top-25-signoff failed on its
+mutants check alone, which could not build the new shift bench. Record
+trial-02 holds RTL simulations only and has no row. The trial runs of
 record IR 01 (e0 to e5, b1 to b10, t1 to t5, n1, n2, g1, g2, s1, v1 and A
 to I2) stand in that record's tables, not here. The tile's
 overflow is that of its first global route, which its later passes brought

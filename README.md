@@ -15,6 +15,79 @@ carries the broadcast, the merge tree, the register port and two stages of the
 
 ![Top clock trunk alone](runs/img/sgx_top_trunk.png)
 
+## Release 1.4
+
+Release 1.4 keeps the layouts of Release 1.3 and mends three faults found
+after it. The final DEF files of both levels are byte-equal to Release
+1.3's, and both levels' netlists from synthesis are unchanged.
+
+- The RTL's assertions of the beat FIFO, the grant, the network and the
+  port outputs are off from `scan_en` high until the next core reset. In
+  shift mode every clock gate passes its clock, so the gated data registers
+  load what belongs to no beat, and a chip-level simulation that shifted
+  with nonzeros inside the tiles was stopped by those assertions within five
+  edges. A bench of its own, `tb/sgx_shift_tb.sv`, enters shift mode with
+  nonzeros inside the block, resets both domains and runs checked traffic.
+  `make bench-checks` runs it with the top's merge tree at depths 4 and 2,
+  and `make bench-fault` shows it failing at both depths on the Release 1.3
+  enables (`tests/cases/shift_mode`).
+- The top's power and drop are taken over the workload's steady window, as
+  the tile's always were. Release 1.3 and earlier averaged the whole run at
+  the top, nine tenths of which is reset and table writes, so the top's own
+  power read 15.40 mW where the window gives 42.42 mW.
+- The hand-off's SDC is written by the timer from the final layout with the
+  reference pin of every port budget named, and sources nothing. The
+  project's constraints still place the budgets through the sign-off
+  installation's procedure, and `make handoff` resolves it (Salvia-SGX
+  Hand-off, Section 2). The read-back fails on an SDC that sources a file or
+  has a budget without a reference, and `make handoff-fault` shows it.
+
+Over the window the top's drop rose to 1.159% on VDD and 0.934% on VSS at
+the worst of the five bump maps, within the top's 1.6%, and the sums at
+1.25 times the virus power are 1.66% and 1.40% against 3%. The top's worst
+point is now a buffer of the clock tree behind the east broadcast stage's
+clock gate (`u_bcast.u_east_icg`), at the middle of the spine, at every map
+and on both rails, 0.0003 to 0.062 pp above the worst other cell. Release
+1.2 had cleared the clock cells from the top's worst points on the
+whole-run average. This stands open in `signoff/pending`
+(`top_clock_drop`), and Release 1.4 makes no layout change for it.
+
+From a clean clone at 2fe4157, `make signoff THREADS=14` gave SIGNOFF PASS
+for the tile (run tile-34-signoff) and the top (run top-26-signoff), and
+every project check passed. `make release THREADS=14` at 12cdb87
+then gave SIGNOFF PASS for both under the release bars (runs
+tile-35-release and top-27-release), with every project check passing,
+found the final DEF files equal to the hashes in `eco/start.sha256`, and
+ended in `make release: PASS`; `make handoff` built and read back the
+hand-off (record Release 07). A first `make signoff` at 656dc54 failed the
+top's mutants check, whose build of the new bench stopped on a parameter
+override that the design as synthesis reads it no longer has; the bench now
+sets the depth by a define. To rebuild Release 1.4: make `build/` a link
+to an empty cache folder, run `make signoff THREADS=14`, commit
+`runs/signoff.csv` if it changed, then `make release THREADS=14` and `make
+handoff THREADS=4`.
+
+The figures that the window moved are given for Release 1.3 (runs
+tile-32-release and top-24-release, the whole run at the top) and Release
+1.4 (runs tile-35-release and top-27-release, and the IR alignment and drop
+maps of the same `make release`) in the following table.
+
+| Figure | Release 1.3 | Release 1.4 | Limit |
+|---|---|---|---|
+| Top power at the virus, tiles included | 149.94 mW | 176.96 mW | - |
+| Top's own power, clock tree and trunk | 15.40 mW, 2.37 mW | 42.42 mW, 3.33 mW | - |
+| Top drop at the nominal map, VDD, VSS | 0.742%, 0.803% | 1.103%, 0.914% | 1.6% |
+| Top drop, worst of five maps, VDD, VSS | 0.843%, 0.824% | 1.159%, 0.934% | 1.6% |
+| Sum at 1.25 times the virus, VDD, VSS | 1.26%, 1.26% | 1.66%, 1.40% | 3% |
+| Top's worst point | tile feed nodes | east broadcast clock buffers | - |
+| Tile power, drop VDD, VSS | 16.82 mW, 0.169%, 0.185% | the same | 0.8% |
+
+Every other figure of Release 1.3's table below is unchanged, since the
+layouts, the tile's sign-off and the top's timing are the same. The drop
+maps `runs/img/drop-1.4-top-*` (nominal map and the worst map of each rail)
+are those that `make drop-maps` wrote in the `make signoff` at 2fe4157, and
+the layout pictures equal those of Release 1.3 byte for byte.
+
 ## Release 1.3
 
 Release 1.3 gives the top a clock trunk designed from the floorplan. The
@@ -69,7 +142,9 @@ and top-22-release) and Release 1.3 (runs tile-31-signoff and
 top-23-signoff, and the flat timing, trunk arrivals, IR alignment and level
 figures of the same `make signoff`, with `make census` on its layouts, and
 builds b18 and bt of record Clock 03 where named) are given in the
-following table. Times are in ps.
+following table. Times are in ps. The top's power and drop in it average
+the whole workload run, as both releases took them; Release 1.4 gives them
+over the steady window.
 
 | Figure | Release 1.2 | Release 1.3 | Met |
 |---|---|---|---|
@@ -239,35 +314,35 @@ clear of Release 1.1 is the one late change since, made as a patch.
 ## Targets and measured results
 
 Each figure names the run that made it (records in `runs/`). The release
-runs tile-32-release and top-24-release gave the same figures as runs
-tile-31-signoff and top-23-signoff of the `make signoff` before them, with
-the same layouts. The project's checks name the `make signoff` at 4705a37
+runs tile-35-release and top-27-release gave the same figures as runs
+tile-34-signoff and top-26-signoff of the `make signoff` before them, with
+the same layouts. The project's checks name the `make signoff` at 2fe4157
 that ran them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile setup at SS, both modes | >= 0 | +89.1 ps | tile-31-signoff |
-| Tile hold at SS and FF | >= 0 | +8.1 ps (FF) | tile-31-signoff |
-| Top setup at SS, both modes | >= 0 | +32.9 ps | top-23-signoff |
-| Top hold at SS and FF | >= 0 | +10.5 ps (FF) | top-23-signoff |
-| Flat timing, both levels' netlists, both modes | >= 0 | setup +34.61 ps (func SS), hold +8.17 ps (shift FF) | make signoff at 4705a37, flat timing |
-| Tile clock pins of the top, both modes, SS and FF | 5 ps apart | 4.2 ps (SS), 3.3 ps (FF) | make signoff at 4705a37, trunk arrivals |
-| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-31-signoff |
-| Top static IR drop, nominal bump map | 1.6% per rail | VDD 0.74%, VSS 0.80% | top-23-signoff |
-| Top static IR drop, five bump alignments | 1.6% per rail | VDD 0.74% to 0.84%, VSS 0.80% to 0.82% | make signoff at 4705a37, IR alignment |
-| Total, at 1.25 times the virus power | 3% per rail | VDD (0.169% + 0.843%) x 1.25 = 1.26%, VSS (0.185% + 0.824%) x 1.25 = 1.26% | both levels |
-| Power at the virus | - | tile 16.82 mW, top 149.94 mW with the tiles | tile-31-signoff, top-23-signoff |
-| Clock latency, mean at SS | - | tile 154.1 ps, top 341.2 ps | make signoff at 4705a37, level figures |
+| Tile setup at SS, both modes | >= 0 | +89.1 ps | tile-34-signoff |
+| Tile hold at SS and FF | >= 0 | +8.1 ps (FF) | tile-34-signoff |
+| Top setup at SS, both modes | >= 0 | +32.9 ps | top-26-signoff |
+| Top hold at SS and FF | >= 0 | +10.5 ps (FF) | top-26-signoff |
+| Flat timing, both levels' netlists, both modes | >= 0 | setup +34.61 ps (func SS), hold +8.17 ps (shift FF) | make signoff at 2fe4157, flat timing |
+| Tile clock pins of the top, both modes, SS and FF | 5 ps apart | 4.2 ps (SS), 3.3 ps (FF) | make signoff at 2fe4157, trunk arrivals |
+| Tile static IR drop at virus power | 0.8% per rail | VDD 0.17%, VSS 0.18% | tile-34-signoff |
+| Top static IR drop, nominal bump map | 1.6% per rail | VDD 1.10%, VSS 0.91% | top-26-signoff |
+| Top static IR drop, five bump alignments | 1.6% per rail | VDD 1.09% to 1.16%, VSS 0.82% to 0.93% | make signoff at 2fe4157, IR alignment and drop maps |
+| Total, at 1.25 times the virus power | 3% per rail | VDD (0.169% + 1.159%) x 1.25 = 1.66%, VSS (0.185% + 0.934%) x 1.25 = 1.40% | both levels |
+| Power at the virus, steady window | - | tile 16.82 mW, top 176.96 mW with the tiles | tile-34-signoff, top-26-signoff |
+| Clock latency, mean at SS | - | tile 154.1 ps, top 341.2 ps | make signoff at 2fe4157, level figures |
 | Clock skew at SS, own registers | - | tile 19.9 ps, top 25.1 ps | level figures |
 | SLVT share | <= 25% | tile 1.70%, top 4.39% | level figures |
-| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.3% routed; outline and pins equal to Release 1.1 | tile-31-signoff, pin check |
-| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-23-signoff, pin check |
+| Tile outline | 3:2 at 52%, die <= 10,400 um2 | die 124.416 x 83.430 um (10,380 um2), core 123.552 x 82.350 um, 51.9% at floorplan, 57.3% routed; outline and pins equal to Release 1.1 | tile-34-signoff, pin check |
+| Top outline | die <= 146,400 um2 | die 1,075.248 x 136.080 um (146,320 um2); outline, ports and pin places equal to Release 1.1 | top-26-signoff, pin check |
 | Channels between tiles | <= 10 um | 9.936 um | floorplan check |
 | Latency without contention | <= 10 cycles | 7 | bench workload |
 | Lane and port busy in the virus | >= 95% | 99.11% and 99.01% | bench workload |
 | Gather rate | >= 1.9 per cycle | 1.984 | bench workload |
-| Coverage of lines and branches | >= 90% | 100% and 100% | tile-31-signoff, top-23-signoff |
-| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (100%) | tile-31-signoff, top-23-signoff |
+| Coverage of lines and branches, the design's bench alone | >= 90% | tile 97.9% and 97.6%, top 98.4% and 98.1% | tile-35-release, top-27-release |
+| Mutants caught | 26 of 30, 14 of 20 | tile 30 of 30 and 20 of 20, top 30 of 30 and 20 of 20 (100%) | tile-34-signoff, top-26-signoff |
 | Scan chains | 8 per tile, 72 at the top | all shift clean in simulation | scan shift |
 
 ### Release 1.0 against 1.1
@@ -339,14 +414,16 @@ cache folder before the first run; it is not tracked.
   and then on the top with it, and then the project's checks on the built
   levels: flat timing on the sign-off runs' parasitics, level figures,
   floorplan, scan shift, four-state reset, IR alignment at five bump maps,
-  drop maps, the bench with its bound checkers, and the pin check against
-  Release 1.1. It took 71 minutes on 14 threads at 4705a37, with other
-  runs beside it on the machine, the flow under 4 of them.
+  drop maps, the bench with its bound checkers and the run of shift mode at
+  two merge depths, and the pin check against Release 1.1. It took
+  51 minutes on 14 threads at 2fe4157 from an empty build folder.
 - Release: `make release THREADS=14` is the same run under the release bars,
   compared with the committed record, and then checks the final DEF files
   against `eco/start.sha256`. `make handoff` builds the hand-off from the
-  final databases and the release's sign-off folders, and reads every view
-  back; `make handoff-fault` shows the read-back failing on a missing view.
+  final databases and the release's sign-off folders, with each mode's SDC
+  written with its reference pins resolved, and reads every view back;
+  `make handoff-fault` shows the read-back failing on a missing view and on
+  a port budget without a reference pin.
 - A later change as an ECO: `make eco ECO=NAME` applies the patches in
   `eco/NAME/` to a copy of the sources and takes the resynthesized cones of
   the registers named in `eco/NAME/registers.txt` into the released tile;
@@ -381,6 +458,13 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
 - The power of the virus is taken over a window of about 1,000 cycles of the
   workload run, from simulation without cell delays, so glitch power is left
   out.
+- Over the virus window the top's worst drop point, at every bump map and
+  on both rails, is a buffer of the clock tree behind the east broadcast
+  stage's clock gate at the middle of the spine (`clkbuf_leaf_2__05828_`,
+  1.159% on VDD at the map moved 37.5 um in y), up to 0.062 pp above the
+  worst other cell. The broadcast's registers load every cycle in the
+  window and idle in the rest of the run, whose average Release 1.2 judged
+  when it spread the top's clock cells.
 - The top's drop analysis takes each tile's current in at the tile's centre
   column. The top's M7 straps are placed for that, and the tile's own drop is
   checked separately over its whole M6 grid.
@@ -443,8 +527,14 @@ Documents: `doc/spec.rst`, `doc/interface.rst`, `doc/design_review.rst`,
   against the 40 s that the sign-off asks for, and 41 s in an earlier CI
   check; the figure moves with the machine's load. The minimum
   register-reset sweep in the `reg_reset` run takes about 6 s of it.
-- The runs of the counter clear are extra benches, since the design's bench
-  holds twelve runs, and so do not count at a release. The counter and table
+- The runs of the counter clear and of shift mode are extra benches, since
+  the design's bench holds twelve runs, and so do not count at a release.
+  The design's bench never raises `scan_en`, so the arm that clears the
+  assertion enable in the beat FIFO, the grant, the network and the port
+  outputs is the coverage that the release misses at both levels (8 lines
+  and 4 branches at the top).
+  Sign-off's coverage and mutants take them, and `make bench-checks` runs
+  them with the design's assertions on. The counter and table
   bus checkers that catch a lost beat at the clear or a doubled strobe
   through the register port are bound into the design, which sign-off's
   bench refuses, so they run in `make bench-checks` only.
